@@ -71,8 +71,10 @@ while {[llength $nets]} {
 # Each SRAM clock pin (25 fF) gets a driver in the nearest row that reaches
 # within 3 um of it, which for the stacked banks is the row below the plain
 # channel, because the channel opens only to the south. The driver is fed
-# by a small buffer beside one tree buffer, so that the tree net sees one
-# more input and no long wire.
+# by a buffer beside one tree buffer, so that the tree net sees one more
+# input and no long wire. The feed drives the long wire, up to 150 um, so it
+# is the strong LVT buffer. A feed halfway to the driver put that wire on
+# the tree net instead and made the latest registers 45 ps later.
 proc nearest_site {x y width} {
     set margin [ord::microns_to_dbu 3.0]
     set best {}
@@ -163,34 +165,52 @@ for {set index 0} {$index < $count} {incr index} {
     assign_ndr -ndr SRAM_CLOCK_2W2S -net sram_clock_feed_net_$index
 }
 
+proc attach_feed {feed tap} {
+    set input [$feed findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    $input connect [[$tap getFirstOutput] getNet]
+    lassign [$tap getLocation] tap_x tap_y
+    $feed setOrient [$tap getOrient]
+    $feed setLocation $tap_x $tap_y
+    $feed setPlacementStatus PLACED
+}
+
+# Each branch keeps the tap of the round that landed it nearest the target,
+# because a new tap can move the other branches on a shared tree net.
 set offsets [lrepeat $count 60.0]
+set best [lrepeat $count {}]
 for {set round 0} {$round < 3} {incr round} {
     set estimates {}
+    set chosen {}
     foreach branch $branches offset $offsets {
         lassign $branch feed driver x y
         lassign [choose_tap $x $y $offset] tap estimate
-        set input [$feed findITerm A]
-        if {[$input getNet] ne "NULL"} {
-            $input disconnect
-        }
-        $input connect [[$tap getFirstOutput] getNet]
-        lassign [$tap getLocation] tap_x tap_y
-        $feed setOrient [$tap getOrient]
-        $feed setLocation $tap_x $tap_y
-        $feed setPlacementStatus PLACED
+        attach_feed $feed $tap
         lappend estimates $estimate
+        lappend chosen $tap
     }
     estimate_parasitics -placement
     set corrected {}
-    foreach branch $branches offset $offsets estimate $estimates {
+    set index 0
+    foreach branch $branches offset $offsets estimate $estimates tap $chosen {
         lassign $branch feed driver x y iterm
         set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         set arrival [get_property $pin arrival_max_rise]
         utl::info FLW 25 [format "cts: round %d, %s fed from %s, estimate %.1f, measured %.1f ps" \
             $round [$driver getName] [[[$feed findITerm A] getNet] getName] $estimate $arrival]
         lappend corrected [expr {$offset + $arrival - $estimate}]
+        set error [expr {abs($arrival - $target)}]
+        if {[lindex $best $index] eq "" || $error < [lindex $best $index 0]} {
+            lset best $index [list $error $tap]
+        }
+        incr index
     }
     set offsets $corrected
+}
+foreach branch $branches choice $best {
+    attach_feed [lindex $branch 0] [lindex $choice 1]
 }
 detailed_placement
 

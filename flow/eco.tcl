@@ -42,53 +42,47 @@ utl::info FLW 50 [format "eco: worst setup %.1f ps, worst hold %.1f ps on extrac
 # Repair
 # ---------------------------------------------------------------------------
 
-# Each net's pins and their cells' places, so that only the nets that the
-# repair touched lose their wires
-proc net_signature {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] \
-            [[$inst getMaster] getName]]
-    }
-    return [lsort $pins]
-}
-
-set before [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-        dict set before [$net getName] [net_signature $net]
-    }
-}
-
-global_route -start_incremental -allow_congestion
+set cells_before [llength [$block getInsts]]
+repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp -skip_buffer_removal \
     -max_passes $::env(GRT_REPAIR_PASSES)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement
 check_placement -verbose
+global_connect
+set added [expr {[llength [$block getInsts]] - $cells_before}]
+utl::info FLW 51 [format "eco: %d cells added, worst setup %.1f ps, worst hold %.1f ps after repair" $added \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
+# ---------------------------------------------------------------------------
+# Route again
+# ---------------------------------------------------------------------------
+
+# Every net is routed again from fresh guides. The global router skips a
+# net that still has wires, and the old guides of a repaired net missed its
+# moved pins (2,534 nets on the first trial), which stopped the detailed
+# router in its first round.
 set touched 0
 foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
         continue
     }
-    set name [$net getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
         incr touched
     }
 }
-utl::info FLW 51 "eco: $touched nets rerouted"
-global_route -end_incremental -allow_congestion
-utl::info FLW 53 "eco: [lower_guides] guides moved down to $::env(MAX_ROUTING_LAYER)"
+utl::info FLW 53 "eco: wires of $touched nets removed"
 
-# ---------------------------------------------------------------------------
-# Detailed route
-# ---------------------------------------------------------------------------
+set ceiling [[ord::get_db_tech] findRoutingLayer \
+    [expr {[[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel] + 1}]]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-[$ceiling getName] \
+    -clock $::env(CLOCK_MIN_ROUTING_LAYER)-[$ceiling getName]
+file delete $report_dir/6_3_eco_grt.rpt
+tee -quiet -file $report_dir/6_3_eco_grt.rpt [list global_route -allow_congestion -verbose \
+    -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -congestion_report_file $report_dir/6_3_eco_grt.drc]
+utl::info FLW 54 "eco: [lower_guides] guides moved down to $::env(MAX_ROUTING_LAYER)"
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -output_drc $report_dir/6_3_eco_drc.rpt -verbose 1
@@ -108,6 +102,7 @@ if {[file exists $report_dir/6_3_eco_drc.rpt]} {
 }
 set out [open $report_dir/6_3_eco_summary.rpt w]
 puts $out "router markers     $markers"
+puts $out "cells added        $added"
 puts $out "nets rerouted      $touched"
 puts $out "eco                [expr {[clock seconds] - $started}] s"
 close $out

@@ -117,8 +117,9 @@ export CTS_GATE_CLUSTER_UM   := 40
 # The SRAM clock pins lead the registers' mean arrival by the hold they
 # cover, kept to 37 ps so that every clock pin stays within the skew budget.
 export SRAM_LEAD_PS       := 37
-export SRAM_DRIVER_BUFFER := BUFx12_ASAP7_75t_R
-export SRAM_FEED_BUFFER   := BUFx8_ASAP7_75t_R
+# LVT, like the tree, because the branch must lead the registers.
+export SRAM_DRIVER_BUFFER := BUFx12f_ASAP7_75t_L
+export SRAM_FEED_BUFFER   := BUFx12f_ASAP7_75t_L
 export SRAM_TAP_REACH_UM  := 220
 
 export SETUP_MARGIN_PS    := 10

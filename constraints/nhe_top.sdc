@@ -112,6 +112,13 @@ set_input_delay  {*}$core_outside     -max $core_scan     $core_scan_in
 set_input_delay  {*}$core_outside     -min 0              $core_scan_in
 set_output_delay {*}$core_outside     -max $core_scan     $core_scan_out
 set_output_delay {*}$core_outside     -min 0              $core_scan_out
+# Functional mode: scan_out[7:0] carry no data while scan_en is low and are
+# sampled only in shift mode, where they are timed at 10 ns. The chain's last
+# lockup latch drives them from the falling edge, about 350 ps past the 1 ns
+# period, so the functional mode leaves them out.
+if {!$shift} {
+    set_false_path -to $core_scan_out
+}
 set_input_delay  {*}$register_outside -max $register_scan [get_ports scan_in[8]]
 set_input_delay  {*}$register_outside -min 0              [get_ports scan_in[8]]
 set_output_delay {*}$register_outside -max $register_scan [get_ports scan_out[8]]

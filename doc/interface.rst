@@ -135,6 +135,8 @@ The clock, reset and test ports are listed below.
    ======================  ====  =====  ==========================================
 
 ``scan_en`` and ``scan_mode`` are held low in functional operation.
+``scan_out`` carries chain data only while ``scan_en`` is high, and its value
+is undefined and must not be sampled in functional operation.
 
 3 Lookup function
 =================

@@ -466,8 +466,9 @@ time. ``reg_clk`` has its own small tree near the north edge.
 The slice's tree is built from LVT buffers (BUFx4, BUFx8 and BUFx12f) with
 sink clusters of at most 16 registers within 20 um, and is held against
 later repair once the SRAM branch is attached. Each SRAM clock pin has its
-own BUFx12 driver in the nearest row, fed by a BUFx8 beside the tree buffer
-that lands it nearest its target. The level-2 and adjacency pins stand up to
+own LVT BUFx12f driver in the nearest row, fed by a second BUFx12f beside
+the tree buffer that lands it nearest its target. The feed drives up to
+150 um of wire, so it is as strong as the driver. The level-2 and adjacency pins stand up to
 86 um up the plain channel, which has no rows, so these nets are routed at
 double width and spacing.
 
@@ -875,6 +876,12 @@ other false paths and no multicycle paths.
                                                               the spread between its bits.
    ``rst_n``, ``reg_rst_n`` inputs     maximum delay 1.0 ns,  The inputs are asynchronous and each is
                                        hold not checked       taken through a two-flop synchronizer.
+   ``scan_out[7:0]`` outputs, func     false path             The outputs are undefined while ``scan_en``
+   mode only                                                  is low (interface chapter, section 2.4).
+                                                              The tester samples them in the shift mode
+                                                              alone, which times them at 10 ns. The
+                                                              chain's last lockup latch launches them on
+                                                              the falling edge.
    ==================================  =====================  ===========================================
 
 14 Test

@@ -291,6 +291,8 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 legalize
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE_PORT)]
 

@@ -233,7 +233,8 @@ $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v &: $(BU
 
 final: $(BUILD_DIR)/6_final.odb
 
-GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+             $(EXTRA_GDS)
 export GDS_FILES
 export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 PYTHON_EXE ?= python3

@@ -8,6 +8,7 @@ export BLOCK_MODULES := nhe_slice
 export SLICE_MASTER  := nhe_slice
 export SLICE_BUILD   := build/nhe_slice
 export EXTRA_LEFS    := $(SLICE_BUILD)/nhe_slice.lef
+EXTRA_GDS            := $(SLICE_BUILD)/6_final.gds
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -134,3 +135,17 @@ export GRT_REPAIR_PASSES       := 4
 export SETUP_MARGIN_PS         := 10
 export HOLD_MARGIN_PS          := 15
 export HOLD_BUFFER_PERCENT     := 20
+
+# Repair waits for the routed database, as in the slice, because each
+# global route of the engine takes over an hour.
+export GRT_REPAIR         := 0
+
+# ---------------------------------------------------------------------------
+# Routing and fill
+# ---------------------------------------------------------------------------
+
+export FILL_CELLS         := $(foreach flavour,R L,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour) \
+                             $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(flavour)))
+# The first pass stops after four rounds: the global route still overflows,
+# so later rounds would only move the same markers about.
+export DETAIL_ROUTE_ITERATIONS := 4

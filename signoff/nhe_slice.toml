@@ -6,10 +6,14 @@ include = "signoff/nhe_slice.limits.toml"
 design  = "designs/nhe_slice.json"
 patience = 4
 
+# The build judged, so that a run can take another folder (-D build=FOLDER)
+[vars]
+build = "build/nhe_slice"
+
 [files]
-synth = "build/nhe_slice/1_synth.v"
-odb   = "build/nhe_slice/6_final.odb"
-gds   = "build/nhe_slice/6_final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/6_final.odb"
+gds   = "$build/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Macros

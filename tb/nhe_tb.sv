@@ -2231,6 +2231,7 @@ module nhe_tb;
   task automatic test_reg_reset();
     logic [31:0] value;
     bit          seen_done;
+    int          span;
 
     power_up();
     load_standard();
@@ -2277,6 +2278,47 @@ module nhe_tb;
       shadow_write(REG_CMD, command(TAB_ADJ, 91, 1'b0));
       expect_reg(REG_DRAIN, 32'd150, $sformatf("read in the first cycle after port reset %0d", position));
       cycles(400);
+      if (u_score.op_done[id])
+        tb_adj[91] = {94'd0, fresh};
+      u_score.cancel_optional();
+      expect_readback(TAB_ADJ, 91);
+    end
+
+    // Late-acknowledged CMD write, uncut, to size the sweep
+    begin
+      logic [31:0] unused;
+      bit          done;
+      longint      start_cycle;
+      table_write(TAB_ADJ, 90, {94'd0, 26'(random32())});
+      stage(TAB_ADJ, {94'd0, 26'h0AB_CDEF});
+      void'(u_score.expect_write(TAB_ADJ, 91, {94'd0, 26'h0AB_CDEF}, sh_inj_ctrl, sh_inj_entry, 1'b1, 1'b0));
+      shadow_write(REG_CMD, command(TAB_ADJ, 91, 1'b0));
+      @(negedge reg_clk);
+      start_cycle = u_reg.reg_cycle;
+      u_reg.transfer(1'b1, REG_CMD, command(TAB_ADJ, 91, 1'b0), unused, done);
+      span = int'(u_reg.reg_cycle - start_cycle);
+      tb_adj[91] = {94'd0, 26'h0AB_CDEF};
+      $display("reg_reset: a CMD write behind a drain takes %0d reg_clk cycles", span);
+      check(span > 20, $sformatf("CMD write behind a drain took only %0d reg_clk cycles", span));
+    end
+
+    // CMD write cut in every reg_clk cycle, then a write of another
+    // register in the first cycle after the reset. An acknowledge left over
+    // from the cut transfer must not complete that write.
+    for (int position = 0; position <= span + 1; position++) begin
+      int          id;
+      logic [25:0] fresh;
+      logic [31:0] marker;
+      table_write(TAB_ADJ, 90, {94'd0, 26'(random32())});
+      fresh = 26'(random32()) | 26'd1;
+      stage(TAB_ADJ, {94'd0, fresh});
+      id = u_score.expect_write(TAB_ADJ, 91, {94'd0, fresh}, sh_inj_ctrl, sh_inj_entry, 1'b1, 1'b1);
+      port_cut(1'b1, REG_CMD, command(TAB_ADJ, 91, 1'b0), position);
+      shadow_write(REG_CMD, command(TAB_ADJ, 91, 1'b0));
+      marker = 32'h5A00_0000 | 32'(position);
+      wr(REG_DATA2, marker);
+      expect_reg(REG_DATA2, marker, $sformatf("DATA2 written in the first cycle after port reset %0d", position));
+      cycles(300);
       if (u_score.op_done[id])
         tb_adj[91] = {94'd0, fresh};
       u_score.cancel_optional();

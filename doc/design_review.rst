@@ -92,7 +92,7 @@ of the plan found the rotated band masters (F1) and two update faults (F2,
 F3). The changed floorplan was then reviewed in the same way, against the
 requirements, the plan and the specification's floorplan, clocking and
 power chapters, by a reviewer with no part in it. Its findings are F4 to
-F8.
+F8. F9 comes from the engine's global route in run T5.
 
 .. table:: Floorplan change review
 
@@ -138,6 +138,12 @@ F8.
         core rectangle, which counts the notch,             52% over the outline less the notch, and  P1: 50.1%).
         so the slice reads about 46% where the              the sign-off figure is read with that
         specification counts 52%.                           note.
+   F9   About 1,050 band nets cross the keep-out  serious   A band centre stage on each side of the   Global route of the engine after      open
+        in the engine's global route (run T5,               keep-out, each with its own registers     the change (next ``make congestion
+        3,927 overflow). One centre fed all four            and injection masks. The read merge ORs   LEVEL=nhe_top`` run).
+        stages with data and a shared injection             the two west level-1 banks into a kept
+        mask, and the read merge mixed west and             net before the east words.
+        east banks in its gates.
    ===  ========================================  ========  ========================================  ====================================  ======
 
 3 Noted without fault

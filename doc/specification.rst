@@ -188,15 +188,24 @@ number.
 
 The bus carries stalls, table writes, liveness updates and the lost-flag
 clear from the top to the slices. The sequencer and the liveness master
-drive it from registers in cycle t. It is registered at the band centre in
-cycle t + 1, in the band directly above each slice in cycle t + 2 and at the
-slice input in cycle t + 3. Every slice sees the same number of stages, so
-whatever is sent in one cycle acts in all four slices in one cycle.
+drive it from registers in cycle t. It is registered in a band centre stage
+in cycle t + 1, in the band directly above each slice in cycle t + 2 and at
+the slice input in cycle t + 3. Every slice sees the same number of stages,
+so whatever is sent in one cycle acts in all four slices in one cycle.
+
+There are two centre stages with the same inputs and the same registers,
+one west of the keep-out for ``u_slice0`` and ``u_slice1`` and one east of
+it for ``u_slice2`` and ``u_slice3``. They are kept apart in synthesis. A
+single centre would send its 128 data bits and 128 injection mask bits
+across the keep-out to the stages on its far side. With one centre on each
+side, only the centres' inputs cross it, once each.
 
 Error injection (interface chapter, section 6.2 Error injection) inverts the
 selected codeword bits in the master write and, for each slice whose mask
-bit is set, in the bus stage above that slice. The slices therefore receive
-different codewords only while injection is armed.
+bit is set, in the bus stage above that slice. Each stage takes its mask from
+the centre on its own side, which decodes the bit positions for its two
+slices. The slices therefore receive different codewords only while
+injection is armed.
 
 5 Updates
 =========
@@ -291,7 +300,7 @@ reaches all four slices in the same cycle.
    =======  ===================================================================
    e + 1    event in the port register
    e + 2    master vector updated, update driven onto the bus
-   e + 3    band centre stage
+   e + 3    band centre stage on the slice's side
    e + 4    band stage above each slice
    e + 5    slice input register, the vector takes the update at the end of
             the cycle
@@ -600,11 +609,18 @@ pins reach it on M4 and leave on M5 and M6 over the masters, which the top
 may route across, so the channel needs room only for the pin stubs and vias.
 Every master input (enable, write enable, address and write word) is
 registered in the strip beside its pocket, and the read words are masked
-per bank and merged by OR in the strip. No top cell stands inside a slice's
-bounding box, pockets included, so the pockets hold only the masters and the
-keep-out. The bus stage above each slice stands in the strip over that
-slice, the band centre stage and the register-port and liveness logic near
-the centre pins. The band's area at the first estimate is derived below.
+per bank and merged by OR in the strip. The merge ORs the two west level-1
+banks first into a word that synthesis keeps as its own net, and ORs that
+word with the east words into the read register's input. Merged in one
+expression, the gates would mix west and east banks and take a bit across
+the keep-out up to three times, where the west word crosses it once.
+
+No top cell stands inside a slice's bounding box, pockets included, so the
+pockets hold only the masters and the keep-out. The bus stage above each
+slice stands in the strip over that slice, and each band centre stage
+(section 4.2) on the side of the keep-out that it feeds. The register-port
+and liveness logic stands near the centre pins. The band's area at the
+first estimate is derived below.
 
 .. table:: Band area (estimate)
 

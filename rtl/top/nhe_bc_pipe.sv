@@ -36,24 +36,23 @@ module nhe_bc_pipe (
   output logic [3:0]        bc_clr_lost
 );
 
-  logic         band_rst_q;
-  logic         centre_clk;
-  logic         centre_stall_q;
-  logic         centre_wr_valid_q;
-  logic [1:0]   centre_wr_table_q;
-  logic [9:0]   centre_wr_addr_q;
-  logic [127:0] centre_wr_data_q;
-  logic [3:0]   centre_inj_slices_q;
-  logic [6:0]   centre_inj_bit_a_q;
-  logic         centre_inj_b_enable_q;
-  logic [6:0]   centre_inj_bit_b_q;
-  logic         centre_live_valid_q;
-  logic         centre_live_up_q;
-  logic [9:0]   centre_live_group_q;
-  logic         centre_clr_lost_q;
+  logic                 band_rst_q;
+  wire  [1:0]           centre_stall;
+  wire  [1:0]           centre_wr_valid;
+  wire  [1:0][1:0]      centre_wr_table;
+  wire  [1:0][9:0]      centre_wr_addr;
+  wire  [1:0][127:0]    centre_wr_data;
+  wire  [1:0][1:0]      centre_inj_slices;
+  wire  [1:0][6:0]      centre_inj_bit_a;
+  wire  [1:0]           centre_inj_b_enable;
+  wire  [1:0][6:0]      centre_inj_bit_b;
+  wire  [1:0]           centre_live_valid;
+  wire  [1:0]           centre_live_up;
+  wire  [1:0][9:0]      centre_live_group;
+  wire  [1:0]           centre_clr_lost;
 
   // =========================================================================
-  // Band centre stage
+  // Band reset
   // =========================================================================
 
   // Reset for the band logic, in the same cycle as the slices' own. This
@@ -66,46 +65,85 @@ module nhe_bc_pipe (
 
   assign band_rst_n = band_rst_q;
 
-  // Control, with the stall held high through reset
-  always_ff @(posedge clk) begin
-    if (!band_rst_q) begin
-      centre_stall_q      <= 1'b1;
-      centre_wr_valid_q   <= 1'b0;
-      centre_live_valid_q <= 1'b0;
-      centre_clr_lost_q   <= 1'b0;
-    end else begin
-      centre_stall_q      <= stall;
-      centre_wr_valid_q   <= wr_valid;
-      centre_live_valid_q <= live_valid;
-      centre_clr_lost_q   <= clr_lost;
+  // =========================================================================
+  // Centre stage on each side of the keep-out
+  // =========================================================================
+
+  // The keep-out stands between the stages of slices 1 and 2, so each side
+  // has its own centre and decodes its own injection masks. Only the
+  // centres' inputs then cross it, where one centre sent 128 data and 128
+  // mask bits across to the far stages. The two are kept apart in synthesis.
+  for (genvar side = 0; side < 2; side++) begin : g_centre
+    logic         centre_clk;
+    logic         stall_q;
+    logic         wr_valid_q;
+    logic [1:0]   wr_table_q;
+    logic [9:0]   wr_addr_q;
+    logic [127:0] wr_data_q;
+    logic [1:0]   inj_slices_q;
+    logic [6:0]   inj_bit_a_q;
+    logic         inj_b_enable_q;
+    logic [6:0]   inj_bit_b_q;
+    logic         live_valid_q;
+    logic         live_up_q;
+    logic [9:0]   live_group_q;
+    logic         clr_lost_q;
+
+    // Control, with the stall held high through reset
+    (* keep *) always_ff @(posedge clk) begin
+      if (!band_rst_q) begin
+        stall_q      <= 1'b1;
+        wr_valid_q   <= 1'b0;
+        live_valid_q <= 1'b0;
+        clr_lost_q   <= 1'b0;
+      end else begin
+        stall_q      <= stall;
+        wr_valid_q   <= wr_valid;
+        live_valid_q <= live_valid;
+        clr_lost_q   <= clr_lost;
+      end
     end
-  end
 
-  // Write fields, clocked only with a write
-  nhe_clock_gate u_centre_gate (
-    .clk        (clk),
-    .enable     (wr_valid),
-    .reset_open (!band_rst_q),
-    .scan_en    (scan_en),
-    .gclk       (centre_clk)
-  );
+    // Write fields, clocked only with a write
+    (* keep *) nhe_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (wr_valid),
+      .reset_open (!band_rst_q),
+      .scan_en    (scan_en),
+      .gclk       (centre_clk)
+    );
 
-  always_ff @(posedge centre_clk) begin
-    centre_wr_table_q     <= wr_table;
-    centre_wr_addr_q      <= wr_addr;
-    centre_wr_data_q      <= wr_data;
-    centre_inj_slices_q   <= inj_slices;
-    centre_inj_bit_a_q    <= inj_bit_a;
-    centre_inj_b_enable_q <= inj_b_enable;
-    centre_inj_bit_b_q    <= inj_bit_b;
-  end
-
-  // Liveness fields
-  always_ff @(posedge clk) begin
-    if (live_valid) begin
-      centre_live_up_q    <= live_up;
-      centre_live_group_q <= live_group;
+    (* keep *) always_ff @(posedge centre_clk) begin
+      wr_table_q     <= wr_table;
+      wr_addr_q      <= wr_addr;
+      wr_data_q      <= wr_data;
+      inj_slices_q   <= inj_slices[2 * side +: 2];
+      inj_bit_a_q    <= inj_bit_a;
+      inj_b_enable_q <= inj_b_enable;
+      inj_bit_b_q    <= inj_bit_b;
     end
+
+    // Liveness fields
+    (* keep *) always_ff @(posedge clk) begin
+      if (live_valid) begin
+        live_up_q    <= live_up;
+        live_group_q <= live_group;
+      end
+    end
+
+    assign centre_stall[side]        = stall_q;
+    assign centre_wr_valid[side]     = wr_valid_q;
+    assign centre_wr_table[side]     = wr_table_q;
+    assign centre_wr_addr[side]      = wr_addr_q;
+    assign centre_wr_data[side]      = wr_data_q;
+    assign centre_inj_slices[side]   = inj_slices_q;
+    assign centre_inj_bit_a[side]    = inj_bit_a_q;
+    assign centre_inj_b_enable[side] = inj_b_enable_q;
+    assign centre_inj_bit_b[side]    = inj_bit_b_q;
+    assign centre_live_valid[side]   = live_valid_q;
+    assign centre_live_up[side]      = live_up_q;
+    assign centre_live_group[side]   = live_group_q;
+    assign centre_clr_lost[side]     = clr_lost_q;
   end
 
   // =========================================================================
@@ -113,6 +151,8 @@ module nhe_bc_pipe (
   // =========================================================================
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_slice
+    localparam int SIDE = slice / 2;
+
     logic         rst_q;
     logic         slice_clk;
     logic [127:0] flip;
@@ -139,43 +179,43 @@ module nhe_bc_pipe (
         live_valid_q <= 1'b0;
         clr_lost_q   <= 1'b0;
       end else begin
-        stall_q      <= centre_stall_q;
-        wr_valid_q   <= centre_wr_valid_q;
-        live_valid_q <= centre_live_valid_q;
-        clr_lost_q   <= centre_clr_lost_q;
+        stall_q      <= centre_stall[SIDE];
+        wr_valid_q   <= centre_wr_valid[SIDE];
+        live_valid_q <= centre_live_valid[SIDE];
+        clr_lost_q   <= centre_clr_lost[SIDE];
       end
     end
 
     // Error injection for this slice's copy
     nhe_inject_mask u_inject (
-      .enable   (centre_inj_slices_q[slice]),
-      .table_id (centre_wr_table_q),
-      .bit_a    (centre_inj_bit_a_q),
-      .b_enable (centre_inj_b_enable_q),
-      .bit_b    (centre_inj_bit_b_q),
+      .enable   (centre_inj_slices[SIDE][slice % 2]),
+      .table_id (centre_wr_table[SIDE]),
+      .bit_a    (centre_inj_bit_a[SIDE]),
+      .b_enable (centre_inj_b_enable[SIDE]),
+      .bit_b    (centre_inj_bit_b[SIDE]),
       .mask     (flip)
     );
 
     // Write fields
     nhe_clock_gate u_gate (
       .clk        (clk),
-      .enable     (centre_wr_valid_q),
+      .enable     (centre_wr_valid[SIDE]),
       .reset_open (!rst_q),
       .scan_en    (scan_en),
       .gclk       (slice_clk)
     );
 
     always_ff @(posedge slice_clk) begin
-      wr_table_q <= centre_wr_table_q;
-      wr_addr_q  <= centre_wr_addr_q;
-      wr_data_q  <= centre_wr_data_q ^ flip;
+      wr_table_q <= centre_wr_table[SIDE];
+      wr_addr_q  <= centre_wr_addr[SIDE];
+      wr_data_q  <= centre_wr_data[SIDE] ^ flip;
     end
 
     // Liveness fields
     (* keep *) always_ff @(posedge clk) begin
-      if (centre_live_valid_q) begin
-        live_up_q    <= centre_live_up_q;
-        live_group_q <= centre_live_group_q;
+      if (centre_live_valid[SIDE]) begin
+        live_up_q    <= centre_live_up[SIDE];
+        live_group_q <= centre_live_group[SIDE];
       end
     end
 

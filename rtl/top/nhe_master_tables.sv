@@ -54,6 +54,7 @@ module nhe_master_tables
   wire  [1:0][31:0]  adj_word;
   logic         pending_q;
   logic         arrive_q;
+  (* keep *) wire [127:0] l1_west_word;
   logic [127:0] raw_word;
   logic         raw_clk;
   logic         raw_valid_q;
@@ -248,11 +249,13 @@ module nhe_master_tables
     end
   end
 
-  // Bank merge
+  // Bank merge, west pocket first. Merged in one expression, the gates mixed
+  // west and east banks and took each bit across the keep-out up to three
+  // times, so the west pair is ORed into a kept net that crosses once.
+  assign l1_west_word = l1_word[0] | l1_word[1];
+
   always_comb begin
-    raw_word = '0;
-    for (int index = 0; index < 4; index++)
-      raw_word = raw_word | l1_word[index];
+    raw_word = l1_west_word | l1_word[2] | l1_word[3];
     for (int index = 0; index < 2; index++)
       raw_word = raw_word | 128'(l2_word[index]) | 128'(adj_word[index]);
   end

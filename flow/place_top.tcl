@@ -109,6 +109,39 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 28 "[llength $held] broadcast stage registers held over their slice pins"
 
+# Each centre stage feeds the two stages on its side of the keep-out. Left
+# free, its registers spread along the band and its gated clock reached
+# 557 ps at one leaf. Each register is held midway between the two slice
+# pins of its field, or between the two clock pins for the injection
+# fields, in the eight rows above the stages.
+set centres 0
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[$inst getPlacementStatus] ne "PLACED"
+        || ![regexp {^u_bc_pipe\.g_centre\[(\d)\]\.(\w+)_q(\[\d+\])?\$} $name -> side field bit]} {
+        continue
+    }
+    set sum 0
+    foreach index [list [expr {2 * $side}] [expr {2 * $side + 1}]] {
+        set slice [$block findInst u_slice$index]
+        set pin [$slice findITerm bc_$field$bit]
+        if {$pin eq "NULL"} {
+            set pin [$slice findITerm $::env(CLOCK_PORT)]
+        }
+        set pin_box [$pin getBBox]
+        incr sum [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    }
+    set x [expr {$sum / 2 - [[$inst getMaster] getWidth] / 2}]
+    $inst setLocation $x [expr {$slice_top + (8 + $centres % 8) * $row_height}]
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+    incr centres
+}
+if {$centres == 0} {
+    utl::error FLW 36 "place: no broadcast centre register found"
+}
+utl::info FLW 37 "$centres broadcast centre registers held between their two slices"
+
 # The incremental placement first places the unplaced cells with every
 # placed one locked, so the logic and the clock gates are taken off and the
 # registers stay. A gate then lands among its own registers.

@@ -139,9 +139,9 @@ F8. F9 comes from the engine's global route in run T5.
         so the slice reads about 46% where the              the sign-off figure is read with that
         specification counts 52%.                           note.
    F9   About 1,050 band nets cross the keep-out  serious   A band centre stage on each side of the   Global route of the engine after      open
-        in the engine's global route (run T5,               keep-out, each with its own registers     the change (next ``make congestion
-        3,927 overflow). One centre fed all four            and injection masks. The read merge ORs   LEVEL=nhe_top`` run).
-        stages with data and a shared injection             the two west level-1 banks into a kept
+        in the engine's global route (run T5,               keep-out, each with its own registers     the change. Run T7: 1,143 overflow
+        3,927 overflow). One centre fed all four            and injection masks. The read merge ORs   at the placement's global route,
+        stages with data and a shared injection             the two west level-1 banks into a kept    against 3,927 in T5. Not routed.
         mask, and the read merge mixed west and             net before the east words.
         east banks in its gates.
    ===  ========================================  ========  ========================================  ====================================  ======

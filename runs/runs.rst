@@ -31,6 +31,10 @@ typical-only, are estimates.
    T5   top, global route        a2fef2d  +1.1      0          +56.5      3,927     -    54.8% band
    P5   slice, detailed route    2499702  -126.7    -          -143.1     153       112  2,248 cells
    P6   slice, global route      d43bd2a  -533.5    -          -165.8     46        -    -
+   T6   top, trees (route        d6b5ba0  +8.5      0          +14.8      stopped   -    -
+        stopped)
+   T7   top, placement route     5adfc6c  -265.3    -2,290.4   +56.0      1,143     -    55.3% band
+   T8   top, trees               5b14907  -117.5    -1,202.8   +15.0      -         -    55.2% band
    ===  =======================  =======  ========  =========  =========  ========  ===  =================
 
 The records are :doc:`p1_slice_place`, :doc:`p2_slice_congestion`,
@@ -44,4 +48,7 @@ stage's own extraction of the routed slice before any repair (hold at FF),
 and its DRC column counts the detailed router's markers. P6's slack is at
 global route before repair. The records of these four are
 :doc:`t4_top_congestion`, :doc:`t5_top_keepout`, :doc:`p5_slice_route`
-and :doc:`p6_slice_channels`.
+and :doc:`p6_slice_channels`. T6 and T8 give slack after the trees and
+their repair on placement parasitics, T7 placed slack on ideal clocks. T6
+was stopped in its global route. Their records are :doc:`t6_top_route` and
+:doc:`t7_top_keepout_rtl` (T7 and T8).

@@ -115,6 +115,40 @@ were not traced here. The centre registers are placed freely, and the
 placement stage holds only the slice stages over their pins, so a rule that
 holds each centre on its side of the keep-out is the first thing to try.
 
+T8: centres held between their slices
+--------------------------------------
+
+In run T8 the placement stage held each centre register midway between the two
+slice pins of its field (commit 5b14907, 344 registers). The same commands
+were run again in the same folder.
+
+.. table:: After the trees, centres held (``5_cts_clock.rpt``, ``5_cts_timing.rpt``)
+
+   ==========================  =========  =========
+   Item                        T7         T8
+   ==========================  =========  =========
+   Placed setup, ideal clocks  -265.3     -151.8 ps
+   Leaf 1 latest register      557.3      470.0 ps
+   Leaf 2 latest register      454.3      586.1 ps
+   Leaf 3 latest register      514.9      478.3 ps
+   Setup after repair          -153.2     -117.5 ps
+   Hold after repair           +15.1      +15.0 ps
+   ==========================  =========  =========
+
+Leaf 1 is mended. A listing of register clock arrivals over 500 ps (a
+scratch query, not kept) puts every late one on the master tables' read
+register gate::
+
+   net18447                                     10  586.1  u_master_tables.raw_table_q[1]
+   clknet_4_0__leaf_u_master_tables.raw_clk      9  523.4  u_master_tables.raw_table_q[0]
+   clknet_4_12__leaf_u_master_tables.raw_clk     8  509.0  u_master_tables.raw_q[110]
+
+That register takes the west word and three east words, so the placer
+spreads its 130 flops across the keep-out, as T5 found for the same gate
+(574 ps). Holding ``raw_q`` east of the keep-out, beside the east pockets,
+is the next change to try. No global route was run on this placement. Its
+layout picture is ``runs/images/top_place_t7_held.png``.
+
 Not done
 --------
 

@@ -146,6 +146,6 @@ export GRT_REPAIR         := 0
 
 export FILL_CELLS         := $(foreach flavour,R L,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour) \
                              $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(flavour)))
-# The first pass stops after four rounds: the global route still overflows,
+# The first pass stops after two rounds: the global route still overflows,
 # so later rounds would only move the same markers about.
-export DETAIL_ROUTE_ITERATIONS := 4
+export DETAIL_ROUTE_ITERATIONS := 2

@@ -35,6 +35,8 @@ typical-only, are estimates.
         stopped)
    T7   top, placement route     5adfc6c  -265.3    -2,290.4   +56.0      1,143     -    55.3% band
    T8   top, trees               5b14907  -117.5    -1,202.8   +15.0      -         -    55.2% band
+   P7   slice, detailed route    d2f893d  -198.2    -7,628     -65.6      41        588  2,238.2
+        (6 rounds)
    ===  =======================  =======  ========  =========  =========  ========  ===  =================
 
 The records are :doc:`p1_slice_place`, :doc:`p2_slice_congestion`,
@@ -51,4 +53,6 @@ global route before repair. The records of these four are
 and :doc:`p6_slice_channels`. T6 and T8 give slack after the trees and
 their repair on placement parasitics, T7 placed slack on ideal clocks. T6
 was stopped in its global route. Their records are :doc:`t6_top_route` and
-:doc:`t7_top_keepout_rtl` (T7 and T8).
+:doc:`t7_top_keepout_rtl` (T7 and T8). P7's slack is sign-off's on the
+routed slice before any repair (hold at FF, TNS of the SS setup misses),
+and its record is :doc:`p7_slice_route`.

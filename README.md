@@ -13,14 +13,15 @@ The target is ASAP7 at 1.0 GHz, about 110,000 placed cells and 40 SRAMs.
 ![Placed engine, run T3](runs/images/top_place_t3.png)
 
 The design is **not signed off**. Both levels are synthesized, placed and
-scan-stitched, and meet setup at placement on ideal clocks (slice +73.5 ps
-in P4, engine +1.1 ps in T5). The slice is detailed-routed and streamed to
-GDS, with its per-corner views, and has had its first whole sign-off run
-(P5): it misses setup by 126.8 ps and hold by 140.5 ps on extracted wires,
-with 112 router markers, because the routed-database repair stage has not
-yet run through. The engine's trees are built on its stitched placement
-with taps within 0.4 ps, but its global route still overflows (3,927, T5)
-and it is not routed. The status of every target is in the table below.
+scan-stitched. The slice is detailed-routed and streamed to GDS with its
+per-corner views, and its latest whole sign-off run (P7, a route stopped
+after six rounds, before any repair on routed wires) misses setup by 198.2
+ps and hold by 65.6 ps, with 588 router markers. The repair stage on the
+routed database has not yet run to its end. The engine's RTL now has a
+broadcast centre on each side of the keep-out and merges the west banks
+first, which cut the overflow of its placement's global route from 3,927
+to 1,143 (T7). The engine is not routed: its global route after the trees
+did not end (T6). The status of every target is in the table below.
 
 ## Targets
 
@@ -31,15 +32,15 @@ them (records in `runs/`).
 |------------------------------------------|--------------------|---------------------|-----|
 | Sustained lookup rate, one engine        | 3.99 per ns or more | 4.0 per ns          | bench test=workload (signoff bench) |
 | Latency, request to result               | 14 cycles, fixed   | checked on every result | bench, every run |
-| Setup and hold, flat, SS and FF          | met                | slice alone, routed, extracted, before repair: -126.8 ps setup (SS), -140.5 ps hold (SS), -130.0 ps (FF); engine placed +1.1 ps; not flat | P5, T5 |
+| Setup and hold, flat, SS and FF          | met                | slice alone, routed, extracted, before repair: -198.2 ps setup (SS), -65.6 ps hold (FF); engine after its trees +8.5 ps setup, +14.8 ps hold (T6, placement estimate); not flat | P7, T6 |
 | H-tree tap arrivals                      | within 10 ps       | 0.4 ps at SS and FF, placement estimate on the stitched T5 placement | T5 |
-| Insertion delay                          | 595 ps or less     | band registers 395-458 ps at SS from the engine's pin (T5, estimate); slice registers 318-544 ps from its own pin after global route (P5) | T5, P5 |
-| Skew across the hierarchy                | 100 ps or less     | band leaves 31-57 ps each (T5, estimate); slice 267 ps at global route (P5); not measured across levels | T5, P5 |
+| Insertion delay                          | 595 ps or less     | band registers 403-586 ps at SS from the engine's pin (T8, estimate); slice registers at 275 ps mean from its own pin, routed (P7) | T8, P7 |
+| Skew across the hierarchy                | 100 ps or less     | band leaves 36-173 ps each (T8, estimate); slice 144.7 ps alone, routed (P7); not measured across levels | T8, P7 |
 | Hold buffers                             | under 8% of cell area | slice 2.8% after the tree, before routed-wire repair | P5 |
 | SLVT cells                               | 25% or less        | 0% at both levels   | P5, T5 |
-| Static IR drop per rail                  | 3% (0.5% slice, 2.5% top) | not yet run  | - |
+| Static IR drop per rail                  | 3% (0.5% slice, 2.5% top) | slice 0.542% VSS; engine not yet run | P7 |
 | Slice utilization                        | 52%                | 49.8%               | P3, slice placement |
-| Band utilization                         | 55%                | 54.8% (placed)      | T5, top placement |
+| Band utilization                         | 55%                | 55.2% (placed)      | T8, top placement |
 
 ## Using the repository
 

@@ -481,6 +481,13 @@ the tree buffer that lands it nearest its target. The feed drives up to
 86 um up the plain channel, which has no rows, so these nets are routed at
 double width and spacing.
 
+Double spacing is kept on the slice's trunk ahead of the clock gates. The
+nets below a gate take the default rule, because below the liveness word
+gates they run among the read multiplexers, where the wider rule made the
+detailed route several times slower. The band's local trees also take the
+default rule. The H-tree keeps its own rule through routing, because its
+route guides and rule are applied again after global routing.
+
 9.4 Budgets
 -----------
 

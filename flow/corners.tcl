@@ -18,10 +18,14 @@ proc load_design_corners {database} {
     read_db $::env(BUILD_DIR)/$database
 }
 
+# A hardened slice has no Liberty view in the top's flow, and asking for
+# its pins' properties there crashed the timer, so only blocks with a view
+# are counted.
 proc sram_clock_pins {} {
     set pins {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock]} {
+        set master [$inst getMaster]
+        if {[$master isBlock] && [llength [get_lib_cells -quiet */[$master getName]]] > 0} {
             lappend pins [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock==1"]
         }
     }

@@ -159,10 +159,10 @@ foreach name {M4 M5} {
     lappend widths   $name [expr {2.0 * [$layer getWidth] / [$block getDbUnitsPerMicron]}]
     lappend spacings $name [expr {2.0 * [$layer getSpacing] / [$block getDbUnitsPerMicron]}]
 }
-create_ndr -name SRAM_CLOCK_2W2S -width $widths -spacing $spacings
+create_ndr -name CLOCK_2W2S -width $widths -spacing $spacings
 for {set index 0} {$index < $count} {incr index} {
-    assign_ndr -ndr SRAM_CLOCK_2W2S -net sram_clock_$index
-    assign_ndr -ndr SRAM_CLOCK_2W2S -net sram_clock_feed_net_$index
+    assign_ndr -ndr CLOCK_2W2S -net sram_clock_$index
+    assign_ndr -ndr CLOCK_2W2S -net sram_clock_feed_net_$index
 }
 
 proc attach_feed {feed tap} {
@@ -213,6 +213,51 @@ foreach branch $branches choice $best {
     attach_feed [lindex $branch 0] [lindex $choice 1]
 }
 detailed_placement
+
+# ---------------------------------------------------------------------------
+# Clock routing rules
+# ---------------------------------------------------------------------------
+
+# The tree builder puts double spacing on the root net of every gated
+# branch too. Below a gate a net serves one word's registers among the
+# liveness read multiplexers, where those nets ran through most of the
+# router's markers in run P7, so the rule stays only on the trunk ahead of
+# the gates and on the SRAM branch.
+set trunk_nets [list $clock_net]
+foreach tap $taps {
+    lappend trunk_nets [[$tap getFirstOutput] getNet]
+}
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [lsearch -exact $trunk_nets $net] < 0
+        && ![string match sram_clock* [$net getName]]} {
+        $net setNonDefaultRule NULL
+        incr cleared
+    }
+}
+utl::info FLW 70 "cts: double spacing taken off $cleared nets below the clock gates"
+
+# A long trunk net ahead of the gates gets double width as well. The gate
+# tree's level-1 net spans 400 um once routed, and in run P8 its far leaf
+# came 146 ps after its driver at 441 ps of slew, where run P7's routing of
+# the same net had put that leaf near the driver (27 ps).
+set widened 0
+set long_net [ord::microns_to_dbu 60.0]
+foreach net $trunk_nets {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs] > 1 && [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $long_net} {
+        $net setNonDefaultRule [$block findNonDefaultRule CLOCK_2W2S]
+        incr widened
+    }
+}
+utl::info FLW 78 "cts: double width and spacing on $widened long trunk nets"
 
 # ---------------------------------------------------------------------------
 # Tree held

@@ -77,10 +77,13 @@ dict for {key members} $groups {
 }
 lappend local_nets [[[$block findBTerm $::env(REGISTER_CLOCK_PORT)] getNet] getName]
 
+# The local trees get no routing rule. With one on every root net, the
+# global router of run T6 took them off one at a time under congestion and
+# began its overflow rounds again after each, for over three hours.
 set cts_options [list -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
                       -sink_clustering_enable -sink_clustering_size $::env(CTS_FANOUT) \
                       -sink_clustering_max_diameter $::env(CTS_CLUSTER_UM) -balance_levels \
-                      -dont_use_dummy_load]
+                      -dont_use_dummy_load -apply_ndr none]
 clock_tree_synthesis -clk_nets [join $local_nets " "] {*}$cts_options
 
 proc pin_name {iterm} {

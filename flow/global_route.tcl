@@ -27,6 +27,18 @@ set ceiling [[ord::get_db_tech] findRoutingLayer \
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-[$ceiling getName] \
     -clock $::env(CLOCK_MIN_ROUTING_LAYER)-[$ceiling getName]
 
+# The H-tree nets are routed without their rule here and get it back, with
+# their own guides, before detailed routing. The global router takes a rule
+# off a congested net and then starts all its overflow rounds again, which
+# in run T9 cost 80 minutes for the west branch alone.
+source flow/guides.tcl
+set htree_guide $::env(BUILD_DIR)/htree.guide
+if {[file exists $htree_guide]} {
+    foreach name [htree_nets $htree_guide] {
+        [[ord::get_db_block] findNet $name] setNonDefaultRule NULL
+    }
+}
+
 proc route_globally {report} {
     file delete $report.rpt
     tee -quiet -file $report.rpt [list global_route -allow_congestion -verbose \

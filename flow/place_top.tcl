@@ -142,6 +142,93 @@ if {$centres == 0} {
 }
 utl::info FLW 37 "$centres broadcast centre registers held between their two slices"
 
+# The master tables' read register takes the merged west level-1 word and
+# every east bank's word. Left free, its 130 registers spread across the
+# keep-out and their gated clock reached 586 ps (run T8). Each bit is held
+# at the mean x of the east SRAMs whose words reach it, in the eight rows
+# above the centres. Where that point lies over a pocket's SRAMs, the bit
+# goes to the pocket's west side instead, towards the west word.
+set keepout_x 0
+set keepout_size [expr {round($::env(KEEPOUT_UM) * [$block getDbUnitsPerMicron])}]
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box getDX] == $keepout_size && [$box getDY] == $keepout_size} {
+        set keepout_x [$box xMax]
+    }
+}
+if {$keepout_x == 0} {
+    utl::error FLW 75 "place: keep-out blockage not found"
+}
+set east_srams {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && $master ne $slice_master && [[$inst getBBox] xMin] > $keepout_x
+        && [regexp {x(\d+)$} [$master getName] -> word_bits]} {
+        set box [$inst getBBox]
+        lappend east_srams [list [expr {([$box xMin] + [$box xMax]) / 2}] $word_bits [$box xMin] [$box xMax]]
+    }
+}
+proc read_register_x {bit srams} {
+    set sum 0
+    set count 0
+    foreach sram $srams {
+        if {[lindex $sram 1] > $bit} {
+            incr sum [lindex $sram 0]
+            incr count
+        }
+    }
+    set x [expr {$sum / $count}]
+    foreach sram $srams {
+        lassign $sram centre bits low high
+        if {$x >= $low && $x <= $high} {
+            set west $low
+            foreach other $srams {
+                if {[lindex $other 3] >= $west - [ord::microns_to_dbu 12.0] && [lindex $other 2] < $west} {
+                    set west [lindex $other 2]
+                }
+            }
+            return [list $west west]
+        }
+    }
+    return [list $x centre]
+}
+set read_groups {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[$inst getPlacementStatus] ne "PLACED"
+        || ![regexp {^u_master_tables\.raw_(table_)?q\[(\d+)\]\$} $name -> table bit]} {
+        continue
+    }
+    if {$table ne ""} {
+        set bit 0
+    }
+    dict lappend read_groups [read_register_x $bit $east_srams] $inst
+}
+set read_held 0
+dict for {target members} $read_groups {
+    lassign $target x side
+    set columns [expr {([llength $members] + 7) / 8}]
+    set index 0
+    foreach inst $members {
+        set width [[$inst getMaster] getWidth]
+        set column [expr {$index / 8}]
+        if {$side eq "west"} {
+            set inst_x [expr {$x - ($column + 1) * 2 * $width}]
+        } else {
+            set inst_x [expr {$x + ($column - $columns / 2) * 2 * $width}]
+        }
+        $inst setLocation $inst_x [expr {$slice_top + (16 + $index % 8) * $row_height}]
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+        incr index
+        incr read_held
+    }
+}
+if {$read_held == 0} {
+    utl::error FLW 76 "place: no master read register found"
+}
+utl::info FLW 77 "$read_held master read registers held by their east SRAMs in [dict size $read_groups] groups"
+
 # The incremental placement first places the unplaced cells with every
 # placed one locked, so the logic and the clock gates are taken off and the
 # registers stay. A gate then lands among its own registers.

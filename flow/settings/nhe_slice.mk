@@ -95,7 +95,11 @@ export GRT_REPAIR_PASSES  := 4
 # global-route estimates added about 600 buffers and a second global route
 # that left more overflow than the first, and took 20 minutes.
 export GRT_REPAIR         := 0
-export GRT_CONGESTION_ITERATIONS := 50
+# Each time the global router takes a rule off a congested clock net it
+# starts its overflow rounds again. In run P8 it did so three times, on the
+# SRAM feeds, ran 200 rounds in 25 minutes and still ended at 60 overflow,
+# which the detailed router then cleared, so 20 rounds are kept.
+export GRT_CONGESTION_ITERATIONS := 20
 
 # ---------------------------------------------------------------------------
 # Clock tree

@@ -105,9 +105,9 @@ export CTS_CLUSTER_UM      := 40
 export DELAY_CELL          := BUFx2_ASAP7_75t_L
 export DELAY_STEP_PS       := 15
 
-# Band registers are clocked at the tap plus the slice's own insertion. The
-# figure stands until the slice's routed tree is measured.
-export SLICE_INSERTION_PS  := 250
+# Band registers are clocked at the tap plus the slice's own insertion,
+# the routed slice's mean register arrival at SS in run P7.
+export SLICE_INSERTION_PS  := 275
 export SRAM_LEAD_PS        := 38
 
 # ---------------------------------------------------------------------------
@@ -125,9 +125,11 @@ export LAYER_ADJUSTMENTS  := M2=0.50 M3=0.30 M4=0.30 M5=0.20 M6=0.10 M7=0.10
 
 # Global route stops after 30 rounds of overflow removal. At 23,000
 # overflow a round took about three minutes, so a run that does not
-# converge ends in about an hour and a half, not two and a half.
+# converge ends in about an hour and a half, not two and a half. After the
+# trees a round took about five minutes in run T9 and the overflow stays
+# for the detailed router in any case, so that route stops after 10.
 export CONGESTION_ITERATIONS     := 30
-export GRT_CONGESTION_ITERATIONS := 30
+export GRT_CONGESTION_ITERATIONS := 10
 
 # Clock wires stay on M4 and above, as the tree is built for M5 resistance.
 export CLOCK_MIN_ROUTING_LAYER := M4

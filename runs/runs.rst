@@ -14,30 +14,35 @@ typical-only, are estimates.
 
 .. table:: Runs
 
-   ===  =======================  =======  ========  =========  =========  ========  ===  =================
-   Run  Level and stage          Commit   WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC  Cell area (um2)
-   ===  =======================  =======  ========  =========  =========  ========  ===  =================
-   P1   slice, placement         551695a  +122.2    0          +27.4      -         -    9,783 with macros
-   P2   slice, global route      551695a  -         -          -          4,367     -    -
-   F1   top, floorplan           551695a  -         -          -          -         -    -
-   T1   top, grid and placement  aba9c8f  -636.0    -79,720.6  +55.9      not run   -    10,503 band
-   P3   slice, global route      3b22746  +75.5     0          +27.4      112       -    49.8% util.
-   T2   top, placement           440cbf0  -246.8    -16,204.4  +56.6      not run   -    10,964 band
-   S1   both, scan chains        92b8e42  -         -          -          -         -    -
-   C1   top, H-tree trial        a486d18  -238.2    -21,968    -95.3      -         -    -
-   T3   top, global route        fe913a8  +6.2      0          +57.1      23,094    -    10,803 band
-   P4   slice, global route      0ae413a  -364.3    -13,248    -173.8     56        -    2,330 cells
-   T4   top, global route        588bbbf  +1.0      0          +56.4      8,389     -    55.2% band
-   T5   top, global route        a2fef2d  +1.1      0          +56.5      3,927     -    54.8% band
-   P5   slice, detailed route    2499702  -126.7    -          -143.1     153       112  2,248 cells
-   P6   slice, global route      d43bd2a  -533.5    -          -165.8     46        -    -
-   T6   top, trees (route        d6b5ba0  +8.5      0          +14.8      stopped   -    -
+   ===  =======================  =======  ========  =========  =========  ========  ======  =================
+   Run  Level and stage          Commit   WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC     Cell area (um2)
+   ===  =======================  =======  ========  =========  =========  ========  ======  =================
+   P1   slice, placement         551695a  +122.2    0          +27.4      -         -       9,783 with macros
+   P2   slice, global route      551695a  -         -          -          4,367     -       -
+   F1   top, floorplan           551695a  -         -          -          -         -       -
+   T1   top, grid and placement  aba9c8f  -636.0    -79,720.6  +55.9      not run   -       10,503 band
+   P3   slice, global route      3b22746  +75.5     0          +27.4      112       -       49.8% util.
+   T2   top, placement           440cbf0  -246.8    -16,204.4  +56.6      not run   -       10,964 band
+   S1   both, scan chains        92b8e42  -         -          -          -         -       -
+   C1   top, H-tree trial        a486d18  -238.2    -21,968    -95.3      -         -       -
+   T3   top, global route        fe913a8  +6.2      0          +57.1      23,094    -       10,803 band
+   P4   slice, global route      0ae413a  -364.3    -13,248    -173.8     56        -       2,330 cells
+   T4   top, global route        588bbbf  +1.0      0          +56.4      8,389     -       55.2% band
+   T5   top, global route        a2fef2d  +1.1      0          +56.5      3,927     -       54.8% band
+   P5   slice, detailed route    2499702  -126.7    -          -143.1     153       112     2,248 cells
+   P6   slice, global route      d43bd2a  -533.5    -          -165.8     46        -       -
+   T6   top, trees (route        d6b5ba0  +8.5      0          +14.8      stopped   -       -
         stopped)
-   T7   top, placement route     5adfc6c  -265.3    -2,290.4   +56.0      1,143     -    55.3% band
-   T8   top, trees               5b14907  -117.5    -1,202.8   +15.0      -         -    55.2% band
-   P7   slice, detailed route    d2f893d  -198.2    -7,628     -65.6      41        588  2,238.2
+   T7   top, placement route     5adfc6c  -265.3    -2,290.4   +56.0      1,143     -       55.3% band
+   T8   top, trees               5b14907  -117.5    -1,202.8   +15.0      -         -       55.2% band
+   P7   slice, detailed route    d2f893d  -198.2    -7,628     -65.6      41        588     2,238.2
         (6 rounds)
-   ===  =======================  =======  ========  =========  =========  ========  ===  =================
+   P8   slice, detailed route    9255a51  -435.8    -          -196.1     60        31      -
+        (ECO stopped)
+   P9   slice, ECO and sign-off  9255a51  +2.2      0          +6.8       47        112     2,282.8
+   T9   top, detailed route      9255a51  -540.0    -          -303.2     17,182    27,755  -
+        (2 rounds)
+   ===  =======================  =======  ========  =========  =========  ========  ======  =================
 
 The records are :doc:`p1_slice_place`, :doc:`p2_slice_congestion`,
 :doc:`f1_top_floorplan`, :doc:`t1_top_place`,
@@ -56,3 +61,7 @@ was stopped in its global route. Their records are :doc:`t6_top_route` and
 :doc:`t7_top_keepout_rtl` (T7 and T8). P7's slack is sign-off's on the
 routed slice before any repair (hold at FF, TNS of the SS setup misses),
 and its record is :doc:`p7_slice_route`.
+P8's slack is on the extracted routed slice before repair (the ECO stage's
+first figures) and P9's is sign-off's after the ECO stage (hold at FF). T9's
+slack is the global route's estimate before any repair. The records are
+:doc:`p8_slice_clock_rules` (P8 and P9) and :doc:`t9_top_route`.

@@ -202,6 +202,18 @@ check("macro orientation", not illegal and bool(macros),
       f"{len(macros)} macros, all in R0/R180/MX/MY" if not illegal and macros
       else ("no macros found" if not macros else "; ".join(illegal)))
 
+# The kit has no overlap layer, so a slice's abstract can only be its full
+# outline, and sign-off's macro check reads the band SRAMs in its notch as
+# overlaps. Here a slice is its solid rectangles, and no macro may overlap
+# another.
+shapes = [(inst.getName(), footprint(inst)) for inst in macros]
+clashes = [f"{first} and {second}" for index, (first, first_boxes) in enumerate(shapes)
+           for second, second_boxes in shapes[index + 1:]
+           if any(overlap(one, other) for one in first_boxes for other in second_boxes)]
+check("macro overlap", bool(macros) and not clashes,
+      f"{len(macros)} macros, none overlapping another's solid area" if not clashes
+      else f"{len(clashes)} overlaps: " + "; ".join(clashes[:4]))
+
 # ---------------------------------------------------------------------------
 # Utilization per region
 # ---------------------------------------------------------------------------
@@ -408,6 +420,21 @@ def clock_root(net):
     return None
 
 
+def clocked_from(net, source):
+    # Whether a net is the source net or lies below it behind buffers, as a
+    # lockup latch at a slice exit does once the band's local tree is built
+    for _ in range(64):
+        if net is None or source is None:
+            return False
+        if net.getId() == source.getId():
+            return True
+        driver = driver_of(net)
+        if driver is None or not driver.getInst().getMaster().getName().startswith(("BUF", "HB")):
+            return False
+        net = driver.getInst().findITerm("A").getNet()
+    return False
+
+
 def scan_sinks(net):
     # Scan inputs fed by a net, through buffers: flop SI, lockup D, slice
     # scan_in and scan_out ports
@@ -465,8 +492,8 @@ def walk(term):
             found["lockups"] += 1
             if previous is not None and previous.getMaster().getName().startswith("SDF"):
                 found["ends"].append(previous.getName())
-            clock = inst.findITerm("CLK").getNet()
-            if is_slice(previous) and (clock is None or clock.getId() != previous.findITerm("clk").getNet().getId()):
+            if is_slice(previous) and not clocked_from(inst.findITerm("CLK").getNet(),
+                                                      previous.findITerm("clk").getNet()):
                 found["fault"] = f"{inst.getName()} is not clocked from {previous.getName()}'s clk net"
                 return found
             net = inst.findITerm("Q").getNet()

@@ -12,16 +12,20 @@ The target is ASAP7 at 1.0 GHz, about 110,000 placed cells and 40 SRAMs.
 
 ![Placed engine, run T3](runs/images/top_place_t3.png)
 
-The design is **not signed off**. Both levels are synthesized, placed and
-scan-stitched. The slice is detailed-routed and streamed to GDS with its
-per-corner views, and its latest whole sign-off run (P7, a route stopped
-after six rounds, before any repair on routed wires) misses setup by 198.2
-ps and hold by 65.6 ps, with 588 router markers. The repair stage on the
-routed database has not yet run to its end. The engine's RTL now has a
-broadcast centre on each side of the keep-out and merges the west banks
-first, which cut the overflow of its placement's global route from 3,927
-to 1,143 (T7). The engine is not routed: its global route after the trees
-did not end (T6). The status of every target is in the table below.
+The design is **not signed off**. Both levels are routed to GDS. The
+slice, routed again with clock routing rules that sped its detailed route
+several times, and repaired on its routed database, meets setup and hold
+at every corner (+2.2 ps, +6.8 ps, run P9) and passes 20 of sign-off's
+checks. Its clock skew at the ports, clock-pin and data slew, IR drop and
+the markers of its routing, LVS and DRC are open. The engine (T9) is a
+first, dirty pass: its global route after the trees left 17,182 overflow
+and its detailed route stopped after two rounds with 27,755 markers, so its
+sign-off and flat timing figures mostly measure that route. Sign-off's LVS
+of the engine was stopped by the kernel at 44.8 GB of memory and has no
+figure, and its macro check reads the band SRAMs in the slices' notches as
+overlaps, because the kit has no overlap layer to describe a notched
+partition; `scripts/check_floorplan.py` checks the macros against each
+slice's solid area instead. Every open item is in `signoff/pending`.
 
 ## Targets
 
@@ -32,15 +36,15 @@ them (records in `runs/`).
 |------------------------------------------|--------------------|---------------------|-----|
 | Sustained lookup rate, one engine        | 3.99 per ns or more | 4.0 per ns          | bench test=workload (signoff bench) |
 | Latency, request to result               | 14 cycles, fixed   | checked on every result | bench, every run |
-| Setup and hold, flat, SS and FF          | met                | slice alone, routed, extracted, before repair: -198.2 ps setup (SS), -65.6 ps hold (FF); engine after its trees +8.5 ps setup, +14.8 ps hold (T6, placement estimate); not flat | P7, T6 |
-| H-tree tap arrivals                      | within 10 ps       | 0.4 ps at SS and FF, placement estimate on the stitched T5 placement | T5 |
-| Insertion delay                          | 595 ps or less     | band registers 403-586 ps at SS from the engine's pin (T8, estimate); slice registers at 275 ps mean from its own pin, routed (P7) | T8, P7 |
-| Skew across the hierarchy                | 100 ps or less     | band leaves 36-173 ps each (T8, estimate); slice 144.7 ps alone, routed (P7); not measured across levels | T8, P7 |
-| Hold buffers                             | under 8% of cell area | slice 2.8% after the tree, before routed-wire repair | P5 |
-| SLVT cells                               | 25% or less        | 0% at both levels   | P5, T5 |
-| Static IR drop per rail                  | 3% (0.5% slice, 2.5% top) | slice 0.542% VSS; engine not yet run | P7 |
-| Slice utilization                        | 52%                | 49.8%               | P3, slice placement |
-| Band utilization                         | 55%                | 55.2% (placed)      | T8, top placement |
+| Setup and hold, flat, SS and FF          | met                | flat: -893.1 ps setup (SS, a scan path from a band lockup latch into a slice, timed in the functional mode), -249.9 ps hold (FF, liveness master words); slice alone +2.2 ps setup, +6.8 ps hold | T9 with P9, P9 |
+| H-tree tap arrivals                      | within 10 ps       | 3.0 ps at SS, 2.8 ps at FF, flat, extracted | T9 with P9 |
+| Insertion delay                          | 595 ps or less     | 685.2 ps at SS, a liveness master register, flat | T9 with P9 |
+| Skew across the hierarchy                | 100 ps or less     | 324.7 ps at SS, 264.8 ps at FF, flat, SRAMs included | T9 with P9 |
+| Hold buffers                             | under 8% of cell area | slice 4.15%, engine 0.47% | P9, T9 |
+| SLVT cells                               | 25% or less        | 0% at both levels   | P9, T9 |
+| Static IR drop per rail                  | 3% (0.5% slice, 2.5% top) | slice 0.540% VSS; engine 6.27% VDD, 7.51% VSS at the slice pins | P9, T9 |
+| Slice utilization                        | 52%                | 50.8% (routed)      | P9 |
+| Band utilization                         | 55%                | 57.1% (routed)      | T9 |
 
 ## Using the repository
 

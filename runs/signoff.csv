@@ -12,3 +12,17 @@ nhe_slice,setup_slack_ns,0.002242
 nhe_slice,synth_cells,12052
 nhe_slice,timed_endpoints,12370
 nhe_slice,wire_length_um,248673
+nhe_top,bench_lookups_per_ns,4
+nhe_top,cell_area_um2,3519.5
+nhe_top,core_area_um2,105755
+nhe_top,die_area_um2,106502
+nhe_top,excepted_endpoints,430
+nhe_top,exceptions,9
+nhe_top,hold_slack_ns,-0.258955
+nhe_top,max_delays_ns,1
+nhe_top,period_ns,1
+nhe_top,power_mw,373.37
+nhe_top,setup_slack_ns,-0.833908
+nhe_top,synth_cells,17956
+nhe_top,timed_endpoints,19994
+nhe_top,wire_length_um,940693

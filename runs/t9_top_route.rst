@@ -125,6 +125,8 @@ the slice's clock net, where it first required the same net and failed.
    Clock-pin slew, TT              688.2 ps, 528 of 4,093 pins
    Port-register skew, SS          80.7 ps
    IR drop, VDD and VSS            6.27% and 7.51% at the slices' pins
+   Routing check                   9,500 shorts, about 37,700 rule markers
+   DRC markers (deck)              6,532 in 21 rules (V6 spacing 2,758)
    Hold buffers, SLVT              0.47%, 0% (own check)
    Band utilization                57.1% (own check)
    ==============================  ==========================================
@@ -147,3 +149,9 @@ and P9 (four slice copies, SS and FF, both modes)::
 The H-tree taps lie within 3.0 ps of each other at SS and 2.8 ps at FF.
 The latest register is a liveness master word at 685.2 ps, behind a gated
 clock whose two-round route has 688 ps of slew.
+
+The run was recorded and ended SIGNOFF FAIL with 20 checks passed: macros,
+routing, ir, drc, slack, clocks, electrical and levels failed and lvs was
+not run. Its pending rows were written while it ran. The deck also finds
+M6.W.3 and M7.W.3 on the H-tree's double-width wires, the same even-width
+rule as the slice's M4 and M5 markers.

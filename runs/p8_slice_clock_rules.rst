@@ -122,5 +122,6 @@ at ``sram_clock_driver_5``.
 Not done
 --------
 
-Sign-off was not run again with the slack row removed. The DRC and LVS
-markers were not mended. The picture is ``runs/images/slice_route_p9.png``.
+With the slack row removed, the run was repeated with ``--record`` and
+ended SIGNOFF OPEN with 21 checks passed and the same figures. The DRC and
+LVS markers were not mended. The picture is ``runs/images/slice_route_p9.png``.

@@ -119,6 +119,14 @@ set_output_delay {*}$core_outside     -min 0              $core_scan_out
 if {!$shift} {
     set_false_path -to $core_scan_out
 }
+# Functional mode: each slice's scan inputs feed only the SI pins of its scan
+# flops, which take SI only while scan_en is high. The band's lockup latches
+# launch them on the falling edge, so the functional mode leaves them out too.
+# The scan flush simulation shows that no register takes a scan input while
+# scan_en is low.
+if {!$shift} {
+    set_false_path -through [get_pins u_slice*/scan_in*]
+}
 set_input_delay  {*}$register_outside -max $register_scan [get_ports scan_in[8]]
 set_input_delay  {*}$register_outside -min 0              [get_ports scan_in[8]]
 set_output_delay {*}$register_outside -max $register_scan [get_ports scan_out[8]]

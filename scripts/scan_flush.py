@@ -28,6 +28,8 @@ COMPILE_NOTES = [re.compile(r".*/asap7sc7p5t_SEQ_RVT_TT_220101\.v:\d+: sorry: if
                             r"not supported\.")]
 RESULT_LINES = [re.compile(r"FLUSH chain \d+ length \d+ checked \d+ errors \d+( first at cycle \d+)?"),
                 re.compile(r"FLUSH (PASS|FAIL) \d+ chains"),
+                re.compile(r"HOLD chain \d+ differs \d+"),
+                re.compile(r"HOLD (PASS|FAIL) \d+ chains"),
                 re.compile(r"\S+:\d+: \$finish called at \d+ \(\d+[a-z]*s\)")]
 
 
@@ -189,7 +191,7 @@ def testbench(design, ports, chains, patterns, cycles, path):
 # One flush run
 # ---------------------------------------------------------------------------
 
-def flush(label, netlists, design, chains, patterns, work, timeout):
+def simulate(label, netlists, design, write_bench, work, timeout):
     modules = {}
     for netlist in netlists:
         modules.update(parse_netlist(netlist))
@@ -212,8 +214,7 @@ def flush(label, netlists, design, chains, patterns, work, timeout):
         raise Failure(f"no model for {len(unmodelled)} cells: {' '.join(unmodelled[:8])}")
 
     bench = os.path.join(work, f"{label}_tb.v")
-    cycles = max(len(bits) for bits in patterns.values())
-    testbench(design, modules[design]["ports"], chains, patterns, cycles, bench)
+    cycles = write_bench(modules[design]["ports"], bench)
     binary = os.path.join(work, f"{label}.vvp")
     started = time.time()
     compiled = run(["iverilog", "-g2012", "-o", binary, "-s", "scan_flush_tb", bench] + netlists + kit_paths
@@ -224,12 +225,24 @@ def flush(label, netlists, design, chains, patterns, work, timeout):
     compiled_at = time.time()
     output = run(["vvp", "-n", binary], os.path.join(work, f"{label}_run.log"), timeout)
     finished = time.time()
-
-    results = {}
-    verdict = None
     for line in output:
         if not any(pattern.fullmatch(line) for pattern in RESULT_LINES):
             raise Failure(f"vvp printed an unexpected line: {line}")
+    print(f"{label}: compiled in {compiled_at - started:.0f} s, {cycles} cycles simulated in "
+          f"{finished - compiled_at:.0f} s")
+    return output
+
+
+def flush(label, netlists, design, chains, patterns, work, timeout):
+    def write_bench(ports, path):
+        cycles = max(len(bits) for bits in patterns.values())
+        testbench(design, ports, chains, patterns, cycles, path)
+        return cycles
+
+    output = simulate(label, netlists, design, write_bench, work, timeout)
+    results = {}
+    verdict = None
+    for line in output:
         match = re.fullmatch(r"FLUSH chain (\d+) length (\d+) checked (\d+) errors (\d+).*", line)
         if match:
             results[int(match.group(1))] = (int(match.group(3)), int(match.group(4)), line)
@@ -242,8 +255,6 @@ def flush(label, netlists, design, chains, patterns, work, timeout):
         wanted = len(patterns[chain["index"]]) - chain["length"]
         if results[chain["index"]][0] != wanted:
             raise Failure(f"chain {chain['index']} checked {results[chain['index']][0]} bits, expected {wanted}")
-    print(f"{label}: compiled in {compiled_at - started:.0f} s, {cycles} cycles simulated in "
-          f"{finished - compiled_at:.0f} s")
     for chain in chains:
         print("  " + results[chain["index"]][2])
     failed = sorted(index for index, (_, errors, _) in results.items() if errors)
@@ -253,28 +264,139 @@ def flush(label, netlists, design, chains, patterns, work, timeout):
 
 
 # ---------------------------------------------------------------------------
+# Scan inputs in the functional mode
+# ---------------------------------------------------------------------------
+
+# Two copies are loaded alike through the chains, run in the functional mode
+# with opposite scan inputs, and unloaded. With scan_en low no register may
+# take its scan input, so both copies must unload the same bits. The engine
+# gives the slices' scan inputs a functional-mode false path on this ground.
+def hold_testbench(design, ports, chains, load, stirred, path):
+    scan_width = max(chain["index"] for chain in chains) + 1
+    longest = len(load)
+    lines = ["`timescale 1ns/1ps", "", "module scan_flush_tb;", "",
+             "  reg clock = 1'b0;",
+             "  reg scan_enable = 1'b1;",
+             f"  reg [{scan_width - 1}:0] scan_in_a = '0;",
+             f"  reg [{scan_width - 1}:0] scan_in_b = '0;",
+             f"  wire [{scan_width - 1}:0] scan_out_a;",
+             f"  wire [{scan_width - 1}:0] scan_out_b;",
+             "  integer cycle;",
+             f"  integer differ [0:{scan_width - 1}];",
+             ""]
+    for copy in ("a", "b"):
+        connections = []
+        for direction, width, name in ports:
+            if name in ("clk", "reg_clk"):
+                connections.append(f".{name}(clock)")
+            elif name in ("scan_en", "scan_mode"):
+                connections.append(f".{name}(scan_enable)")
+            elif name in ("scan_in", "scan_out"):
+                connections.append(f".{name}({name}_{copy})")
+            elif name in ("rst_n", "reg_rst_n"):
+                connections.append(f".{name}(1'b1)")
+            elif direction == "input":
+                size = 1 if not width else int(re.match(r"\[(\d+):(\d+)\]", width).group(1)) + 1
+                connections.append(f".{name}({size}'d0)")
+            else:
+                connections.append(f".{name}()")
+        lines.append(f"  {design} dut_{copy} (")
+        lines.append(",\n".join(f"    {connection}" for connection in connections))
+        lines.append("  );")
+    lines += ["", f"  always #{PERIOD_NS / 2} clock = ~clock;", "",
+              f"  localparam [{longest - 1}:0] LOAD = {longest}'b{load[::-1]};",
+              f"  localparam [{len(stirred) - 1}:0] STIRRED = {len(stirred)}'b{stirred[::-1]};",
+              "", "  initial begin"]
+    for chain in chains:
+        lines.append(f"    differ[{chain['index']}] = 0;")
+    lines += [f"    for (cycle = 0; cycle < {longest}; cycle = cycle + 1) begin",
+              "      scan_in_a = {" + str(scan_width) + "{LOAD[cycle]}};",
+              "      scan_in_b = scan_in_a;",
+              f"      #{PERIOD_NS};",
+              "    end",
+              "    scan_enable = 1'b0;",
+              f"    for (cycle = 0; cycle < {len(stirred)}; cycle = cycle + 1) begin",
+              "      scan_in_a = {" + str(scan_width) + "{STIRRED[cycle]}};",
+              "      scan_in_b = ~scan_in_a;",
+              f"      #{PERIOD_NS};",
+              "    end",
+              "    scan_enable = 1'b1;",
+              "    scan_in_a = '0;",
+              "    scan_in_b = '0;",
+              f"    for (cycle = 0; cycle < {longest}; cycle = cycle + 1) begin",
+              f"      #{PERIOD_NS / 2 - 1};"]
+    for chain in chains:
+        index = chain["index"]
+        lines.append(f"      if (scan_out_a[{index}] !== scan_out_b[{index}]) differ[{index}] = differ[{index}] + 1;")
+    lines += [f"      #{PERIOD_NS / 2 + 1};", "    end"]
+    for chain in chains:
+        lines.append(f"    $display(\"HOLD chain {chain['index']} differs %0d\", differ[{chain['index']}]);")
+    total = " + ".join(f"differ[{chain['index']}]" for chain in chains)
+    lines += [f"    if ({total} == 0)", f"      $display(\"HOLD PASS {len(chains)} chains\");", "    else",
+              f"      $display(\"HOLD FAIL {len(chains)} chains\");", "    $finish;", "  end", "", "endmodule"]
+    with open(path, "w") as target:
+        target.write("// Generated by scripts/scan_flush.py\n\n" + "\n".join(lines) + "\n")
+
+
+def functional_hold(label, netlists, design, chains, generator, work, timeout):
+    longest = max(chain["length"] for chain in chains)
+    load = "".join(generator.choice("01") for _ in range(longest))
+    stirred = "".join(generator.choice("01") for _ in range(16))
+
+    def write_bench(ports, path):
+        hold_testbench(design, ports, chains, load, stirred, path)
+        return 2 * longest + len(stirred)
+
+    output = simulate(label, netlists, design, write_bench, work, timeout)
+    differ = {}
+    verdict = None
+    for line in output:
+        match = re.fullmatch(r"HOLD chain (\d+) differs (\d+)", line)
+        if match:
+            differ[int(match.group(1))] = int(match.group(2))
+        match = re.fullmatch(r"HOLD (PASS|FAIL) \d+ chains", line)
+        if match:
+            verdict = match.group(1)
+    if verdict is None or sorted(differ) != sorted(chain["index"] for chain in chains):
+        raise Failure(f"simulation reported {len(differ)} of {len(chains)} chains and verdict {verdict}")
+    for chain in chains:
+        print(f"  HOLD chain {chain['index']} differs {differ[chain['index']]}")
+    failed = sorted(index for index, count in differ.items() if count)
+    if (verdict == "PASS") != (not failed):
+        raise Failure(f"verdict {verdict} disagrees with chain differences {failed}")
+    return failed
+
+
+def enable_scan(source, target, instance):
+    text = open(source).read()
+    start, end = pin_span(text, instance, "SE")
+    with open(target, "w") as handle:
+        handle.write(text[:start] + "1'b1" + text[end:])
+
+
+# ---------------------------------------------------------------------------
 # Broken copies for the self-test
 # ---------------------------------------------------------------------------
 
-def scan_input(text, instance):
-    # Span of one flop's SI connection in the netlist text
+def pin_span(text, instance, pin):
+    # Span of one flop pin's connection in the netlist text
     escaped = "\\" + instance.replace("\\", "") + " " if re.search(r"[^\w]", instance) else instance
     start = text.find(f" {escaped} (")
     if start < 0:
         raise Failure(f"self-test: no instance {instance} in the netlist")
     end = text.find(");", start)
-    match = re.search(r"\.SI\(([^()]*)\)", text[start:end])
+    match = re.search(rf"\.{pin}\(([^()]*)\)", text[start:end])
     if match is None:
-        raise Failure(f"self-test: {instance} has no SI connection")
+        raise Failure(f"self-test: {instance} has no {pin} connection")
     return start + match.start(1), start + match.end(1)
 
 
 def break_netlist(source, target, swapped, cut):
     text = open(source).read()
-    spans = sorted([scan_input(text, name) for name in swapped] + [scan_input(text, cut)], reverse=True)
-    first, second = (text[slice(*scan_input(text, name))] for name in swapped)
-    replacement = {scan_input(text, swapped[0]): second, scan_input(text, swapped[1]): first,
-                   scan_input(text, cut): "1'b0"}
+    spans = sorted([pin_span(text, name, "SI") for name in swapped] + [pin_span(text, cut, "SI")], reverse=True)
+    first, second = (text[slice(*pin_span(text, name, "SI"))] for name in swapped)
+    replacement = {pin_span(text, swapped[0], "SI"): second, pin_span(text, swapped[1], "SI"): first,
+                   pin_span(text, cut, "SI"): "1'b0"}
     for span in spans:
         text = text[:span[0]] + replacement[span] + text[span[1]:]
     with open(target, "w") as handle:
@@ -340,6 +462,14 @@ def main():
     print(f"PASS scan flush {arguments.level}: {len(chains)} chains, lengths "
           + " ".join(str(chain["length"]) for chain in chains))
 
+    held = functional_hold("hold", netlists, arguments.level, chains, random.Random(arguments.seed), work,
+                           arguments.timeout)
+    if held:
+        print(f"FAIL functional mode {arguments.level}: the scan inputs reach registers of chains "
+              + " ".join(map(str, held)))
+        return 1
+    print(f"PASS functional mode {arguments.level}: with scan_en low no register takes a scan input")
+
     if arguments.self_test:
         # Two flops of the first chain trade scan inputs, and the last
         # chain is cut, in this level's own segment of each.
@@ -358,6 +488,19 @@ def main():
         names = [name.replace("\\", "") for name in swapped + (cut,)]
         print(f"PASS self-test: SI of {names[0]} and {names[1]} swapped and {names[2]} cut, "
               f"chains {' '.join(map(str, failed))} fail as they must")
+
+        # The first flop of the first chain takes its scan input in the
+        # functional mode too.
+        enabled = os.path.join(work, f"{arguments.level}_enabled.v")
+        enable_scan(netlists[0], enabled, own[0][0])
+        held = functional_hold("enabled", [enabled] + netlists[1:], arguments.level, chains,
+                               random.Random(arguments.seed), work, arguments.timeout)
+        if chains[0]["index"] not in held:
+            print(f"FAIL self-test: with SE of {own[0][0]} tied high, chains {held} differ, "
+                  f"expected chain {chains[0]['index']} among them")
+            return 1
+        print(f"PASS self-test: SE of {own[0][0].replace(chr(92), '')} tied high, chains "
+              f"{' '.join(map(str, held))} differ as they must")
     return 0
 
 

@@ -67,7 +67,7 @@ Other targets:
 | `make model`                              | the update-ordering models (rumur, outside CI) |
 | `make bench`                              | sign-off design and bench checks of both levels |
 | `make stitch LEVEL=nhe_slice`             | scan chains stitched by location |
-| `make scan-flush LEVEL=nhe_slice`         | own scan shift simulation through every chain, with its self-test |
+| `make scan-flush LEVEL=nhe_slice`         | own scan shift simulation through every chain, and a functional-mode run showing that no register takes a scan input while `scan_en` is low, each with its self-test |
 | `make cts grt route eco final gds views LEVEL=nhe_slice` | clock tree, routing, repair on the routed database, fill, GDS and per-corner views of one level |
 | `make signoff`                            | every level rebuilt to GDS, `signoff run --record` at each, and the own checks |
 | `make handoff`                            | hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) |

@@ -420,8 +420,10 @@ listed below.
 9.2 H-tree
 ----------
 
-``clk`` drives a scripted H-tree on M6 and M7 at double width and double
-spacing. The root buffer stands in the band strip directly below the pin.
+``clk`` drives a scripted H-tree on M6 and M7 at three times the minimum
+width and double spacing. The kit's rule deck rejects a wire on M4 to M7
+at an even multiple of the minimum width, so the double width of the plan
+is drawn as the next odd multiple. The root buffer stands in the band strip directly below the pin.
 Level-1 branches run west and east to nodes at one and three quarters of the
 engine's width, and level-2 branches run to four leaf buffers above the
 slice centres. The positions at the floorplan of section 10 are listed
@@ -479,7 +481,9 @@ own LVT BUFx12f driver in the nearest row, fed by a second BUFx12f beside
 the tree buffer that lands it nearest its target. The feed drives up to
 150 um of wire, so it is as strong as the driver. The level-2 and adjacency pins stand up to
 86 um up the plain channel, which has no rows, so these nets are routed at
-double width and spacing.
+three times the minimum width and double spacing, as is every trunk net
+ahead of the clock gates whose pins span more than 60 um. The rule deck
+rejects a wire at an even multiple of the minimum width.
 
 Double spacing is kept on the slice's trunk ahead of the clock gates. The
 nets below a gate take the default rule, because below the liveness word
@@ -905,6 +909,14 @@ other false paths and no multicycle paths.
                                                               alone, which times them at 10 ns. The
                                                               chain's last lockup latch launches them on
                                                               the falling edge.
+   Slices' ``scan_in[7:0]`` pins,      false path             They feed only the SI pins of scan flops,
+   func mode only                                             which take SI only while ``scan_en`` is
+                                                              high. The band's lockup latches launch them
+                                                              on the falling edge. The scan flush
+                                                              simulation loads two copies of the netlist
+                                                              alike, runs them with ``scan_en`` low and
+                                                              opposite scan inputs, and requires equal
+                                                              unloaded chains.
    ==================================  =====================  ===========================================
 
 14 Test
@@ -937,7 +949,11 @@ Each first stage is therefore followed in its chain by its own second stage.
 A lockup latch at a slice's exit is clocked from the net on that slice's
 ``clk`` pin, and one at the band's exit from the net of the band's last
 flop. The chains are checked by an own shift simulation of the written
-netlist (run S1).
+netlist (run S1). A second simulation loads two copies of the netlist
+alike through the chains, runs them 16 cycles with ``scan_en`` low and
+opposite scan inputs, and unloads them. The unloaded chains must be equal,
+which shows that no register takes a scan input in the functional mode
+(first run on the stitched netlists of runs P10 and T9).
 
 15 Cell limits
 ==============

@@ -94,6 +94,45 @@ proc nearest_site {x y width} {
     return [lrange $best 1 end]
 }
 
+# The driver's ground rail is joined to the straps only where a strap
+# crosses its row. At the end of a level-1 channel the nearest ground strap
+# lies over the halo, and the next one was 5 um away, which gave 0.54% of
+# VSS drop at a driver in run P9. The driver is therefore centred on the
+# nearest ground strap that crosses its row.
+set ground_straps {}
+foreach swire [[$block findNet VSS] getSWires] {
+    foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq $::env(PDN_TOP_LAYER)} {
+            lappend ground_straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+        }
+    }
+}
+
+proc on_ground_strap {left bottom width} {
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] == $bottom && $left >= [$box xMin] && $left + $width <= [$box xMax]} {
+            set site [[$row getSite] getWidth]
+            set best {}
+            foreach strap $::ground_straps {
+                lassign $strap x low high
+                set start [expr {$x - $width / 2}]
+                set start [expr {[$box xMin] + (($start - [$box xMin]) / $site) * $site}]
+                if {$low > $bottom || $high < [$box yMax] || $start < [$box xMin] || $start + $width > [$box xMax]} {
+                    continue
+                }
+                if {$best eq "" || abs($start - $left) < abs($best - $left)} {
+                    set best $start
+                }
+            }
+            if {$best ne ""} {
+                return $best
+            }
+        }
+    }
+    return $left
+}
+
 # The tree buffer is the one within reach of the driver whose output
 # arrival plus the two buffers and their wires lands the SRAM nearest the
 # target. That sum is guessed at first, and the choice is made again with
@@ -130,6 +169,7 @@ foreach iterm $sram_pins {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     lassign [nearest_site $x $y [$driver_master getWidth]] left bottom orient
+    set left [on_ground_strap $left $bottom [$driver_master getWidth]]
     set driver [odb::dbInst_create $block $driver_master sram_clock_driver_$count]
     $driver setOrient $orient
     $driver setLocation $left $bottom
@@ -148,21 +188,22 @@ foreach iterm $sram_pins {
 }
 
 # The stacked banks' clock pins stand up to 86 um up the plain channel,
-# which has no rows, and the feeds run from the trunk. Double width and
-# spacing halve those wires' resistance, which kept the SRAM clock pins'
-# slew at about 186 ps at SS on single-width wires.
+# which has no rows, and the feeds run from the trunk. Single-width wires
+# gave those clock pins about 186 ps of slew at SS. The rule deck rejects a
+# wire at an even multiple of the minimum width, so these nets take three
+# times the width, with double spacing.
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
 foreach name {M4 M5} {
     set layer [$tech findLayer $name]
-    lappend widths   $name [expr {2.0 * [$layer getWidth] / [$block getDbUnitsPerMicron]}]
+    lappend widths   $name [expr {3.0 * [$layer getWidth] / [$block getDbUnitsPerMicron]}]
     lappend spacings $name [expr {2.0 * [$layer getSpacing] / [$block getDbUnitsPerMicron]}]
 }
-create_ndr -name CLOCK_2W2S -width $widths -spacing $spacings
+create_ndr -name CLOCK_3W2S -width $widths -spacing $spacings
 for {set index 0} {$index < $count} {incr index} {
-    assign_ndr -ndr CLOCK_2W2S -net sram_clock_$index
-    assign_ndr -ndr CLOCK_2W2S -net sram_clock_feed_net_$index
+    assign_ndr -ndr CLOCK_3W2S -net sram_clock_$index
+    assign_ndr -ndr CLOCK_3W2S -net sram_clock_feed_net_$index
 }
 
 proc attach_feed {feed tap} {
@@ -237,10 +278,11 @@ foreach net [$block getNets] {
 }
 utl::info FLW 70 "cts: double spacing taken off $cleared nets below the clock gates"
 
-# A long trunk net ahead of the gates gets double width as well. The gate
+# A long trunk net ahead of the gates gets the wide rule as well. The gate
 # tree's level-1 net spans 400 um once routed, and in run P8 its far leaf
 # came 146 ps after its driver at 441 ps of slew, where run P7's routing of
-# the same net had put that leaf near the driver (27 ps).
+# the same net had put that leaf near the driver (27 ps). Repeaters on such
+# nets instead spread the registers' arrivals from 78 to 181 ps in run P11.
 set widened 0
 set long_net [ord::microns_to_dbu 60.0]
 foreach net $trunk_nets {
@@ -253,11 +295,11 @@ foreach net $trunk_nets {
     }
     if {[llength $xs] > 1 && [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $long_net} {
-        $net setNonDefaultRule [$block findNonDefaultRule CLOCK_2W2S]
+        $net setNonDefaultRule [$block findNonDefaultRule CLOCK_3W2S]
         incr widened
     }
 }
-utl::info FLW 78 "cts: double width and spacing on $widened long trunk nets"
+utl::info FLW 78 "cts: wide rule on $widened long trunk nets"
 
 # ---------------------------------------------------------------------------
 # Tree held

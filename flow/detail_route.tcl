@@ -17,7 +17,7 @@ file mkdir $report_dir
 set moved [lower_guides]
 utl::info FLW 35 "route: $moved guides moved down to $::env(MAX_ROUTING_LAYER)"
 if {[file exists $::env(BUILD_DIR)/htree.guide]} {
-    lassign [apply_htree_guides $::env(BUILD_DIR)/htree.guide HTREE_2W2S] nets restored
+    lassign [apply_htree_guides $::env(BUILD_DIR)/htree.guide HTREE_3W2S] nets restored
     utl::info FLW 74 "route: $nets H-tree nets on their own guides, rule given back to $restored"
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -119,7 +119,7 @@ tee -quiet -file $report_dir/6_3_eco_grt.rpt [list global_route -end_incremental
     -congestion_report_file $report_dir/6_3_eco_grt.drc]
 utl::info FLW 54 "eco: [lower_guides] guides moved down to $::env(MAX_ROUTING_LAYER)"
 if {[file exists $::env(BUILD_DIR)/htree.guide]} {
-    lassign [apply_htree_guides $::env(BUILD_DIR)/htree.guide HTREE_2W2S] nets restored
+    lassign [apply_htree_guides $::env(BUILD_DIR)/htree.guide HTREE_3W2S] nets restored
     utl::info FLW 74 "eco: $nets H-tree nets on their own guides, rule given back to $restored"
 }
 

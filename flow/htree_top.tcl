@@ -279,16 +279,18 @@ foreach leaf $leaves tap $taps index {0 1 2 3} {
 # Non-default rule
 # ---------------------------------------------------------------------------
 
+# The rule deck rejects a wire at an even multiple of the minimum width,
+# so the tree takes three times the width, with double spacing.
 set widths {}
 set spacings {}
 foreach name $::env(HTREE_LAYERS) {
     set layer [$tech findLayer $name]
-    lappend widths   $name [expr {2.0 * [$layer getWidth] / $dbu}]
+    lappend widths   $name [expr {3.0 * [$layer getWidth] / $dbu}]
     lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
-create_ndr -name HTREE_2W2S -width $widths -spacing $spacings
+create_ndr -name HTREE_3W2S -width $widths -spacing $spacings
 foreach net [concat [list $trunk] $branches $taps] {
-    assign_ndr -ndr HTREE_2W2S -net [$net getName]
+    assign_ndr -ndr HTREE_3W2S -net [$net getName]
 }
 
 # ---------------------------------------------------------------------------

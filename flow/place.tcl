@@ -221,7 +221,7 @@ foreach row [$block getRows] {
     }
 }
 
-set moved 0
+set moved {}
 foreach inst [$block getInsts] {
     if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
         continue
@@ -247,10 +247,72 @@ foreach inst [$block getInsts] {
     if {!$below && [llength [lsort -unique [lsearch -all -inline -not $channels -1]]] > 1} {
         $inst setOrient $row_below_orient
         $inst setLocation $x $row_below_y
-        incr moved
+        lappend moved $inst
     }
 }
-utl::info FLW 6 "moved $moved buffers out of the level-1 channels"
+utl::info FLW 6 "moved [llength $moved] buffers out of the level-1 channels"
+
+# A port buffer whose loads stand in both level-1 channels drives one
+# buffer at the foot of each. Alone, such a buffer below the banks drove
+# both channels' write-data registers through 67 fF of wire, and their
+# inputs saw up to 809 ps of slew at SS in run P9. The broadcast inputs have
+# time to spare for the extra stage, which on an internal net such as the
+# bank select cost 240 ps in run P10.
+set channel_foot {}
+foreach channel $logic_channels {
+    set foot {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $bank_bottom && [$box xMin] < [lindex $channel 1] && [$box xMax] > [lindex $channel 0]
+            && ($foot eq "" || [$box yMin] < [lindex $foot 0])} {
+            set foot [list [$box yMin] [$row getOrient]]
+        }
+    }
+    lappend channel_foot $foot
+}
+
+set split_master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
+set split 0
+foreach inst [$block getInsts] {
+    set input [$inst findITerm A]
+    set output [$inst getFirstOutput]
+    if {![regexp {^BUF} [[$inst getMaster] getName]] || $input eq "NULL" || $output eq "NULL"
+        || [$input getNet] eq "NULL" || [llength [[$input getNet] getBTerms]] == 0} {
+        continue
+    }
+    set output [$output getNet]
+    set groups [dict create]
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set channel [logic_channel_of $load_x $load_y]
+        if {$channel >= 0} {
+            dict lappend groups $channel $iterm
+        }
+    }
+    if {[dict size $groups] < 2} {
+        continue
+    }
+    dict for {channel iterms} $groups {
+        lassign [lindex $logic_channels $channel] low high
+        lassign [lindex $channel_foot $channel] foot_y foot_orient
+        set buffer [odb::dbInst_create $block $split_master channel_split_$split]
+        set net [odb::dbNet_create $block channel_split_net_$split]
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        [$buffer findITerm A] connect $output
+        [$buffer findITerm Y] connect $net
+        $buffer setOrient $foot_orient
+        $buffer setLocation [expr {($low + $high - [$split_master getWidth]) / 2}] $foot_y
+        $buffer setPlacementStatus PLACED
+        incr split
+    }
+}
+utl::info FLW 9 "added $split buffers at the foot of the level-1 channels"
 
 # A cell that the placer left in one level-1 channel while most of what it
 # connects to in the channels stands in the other one is moved across, at

@@ -252,12 +252,14 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 6 "moved [llength $moved] buffers out of the level-1 channels"
 
-# A port buffer whose loads stand in both level-1 channels drives one
-# buffer at the foot of each. Alone, such a buffer below the banks drove
-# both channels' write-data registers through 67 fF of wire, and their
-# inputs saw up to 809 ps of slew at SS in run P9. The broadcast inputs have
-# time to spare for the extra stage, which on an internal net such as the
-# bank select cost 240 ps in run P10.
+# A buffer whose loads stand in both level-1 channels drives one buffer at
+# the foot of each, where its paths have time to spare. Alone, such a
+# buffer below the banks drove both channels' write-data registers through
+# up to 67 fF of wire, and their inputs saw up to 809 ps of slew at SS in
+# run P9. On the bank select net, whose paths are the slice's longest, the
+# extra stage cost 240 ps in run P10, so a buffer with less than 250 ps of
+# slack on ideal clocks keeps its loads.
+estimate_parasitics -placement
 set channel_foot {}
 foreach channel $logic_channels {
     set foot {}
@@ -274,10 +276,8 @@ foreach channel $logic_channels {
 set split_master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
 set split 0
 foreach inst [$block getInsts] {
-    set input [$inst findITerm A]
     set output [$inst getFirstOutput]
-    if {![regexp {^BUF} [[$inst getMaster] getName]] || $input eq "NULL" || $output eq "NULL"
-        || [$input getNet] eq "NULL" || [llength [[$input getNet] getBTerms]] == 0} {
+    if {![regexp {^BUF} [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
         continue
     }
     set output [$output getNet]
@@ -293,6 +293,10 @@ foreach inst [$block getInsts] {
         }
     }
     if {[dict size $groups] < 2} {
+        continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} [$inst getName]]/Y]
+    if {$pin eq "" || [get_property $pin slack_max] < 250} {
         continue
     }
     dict for {channel iterms} $groups {

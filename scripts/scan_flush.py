@@ -116,6 +116,26 @@ def vt_aliases(needed, known, kit_text, path):
 # Testbench
 # ---------------------------------------------------------------------------
 
+def instance(design, ports, label, enable, suffix, resets=None):
+    # The level under test, its clocks on the bench clock and other inputs low
+    connections = []
+    for direction, width, name in ports:
+        if name in ("clk", "reg_clk"):
+            connections.append(f".{name}(clock)")
+        elif name in ("scan_en", "scan_mode"):
+            connections.append(f".{name}({enable})")
+        elif name in ("scan_in", "scan_out"):
+            connections.append(f".{name}({name}{suffix})")
+        elif resets is not None and name in ("rst_n", "reg_rst_n"):
+            connections.append(f".{name}({resets})")
+        elif direction == "input":
+            size = 1 if not width else int(re.match(r"\[(\d+):(\d+)\]", width).group(1)) + 1
+            connections.append(f".{name}({size}'d0)")
+        else:
+            connections.append(f".{name}()")
+    return [f"  {design} {label} (", ",\n".join(f"    {connection}" for connection in connections), "  );"]
+
+
 def testbench(design, ports, chains, patterns, cycles, path):
     lines = ["`timescale 1ns/1ps", "", "module scan_flush_tb;", ""]
     scan_width = max(chain["index"] for chain in chains) + 1
@@ -127,22 +147,8 @@ def testbench(design, ports, chains, patterns, cycles, path):
               f"  integer checked [0:{scan_width - 1}];",
               f"  integer first [0:{scan_width - 1}];",
               ""]
-    connections = []
-    for direction, width, name in ports:
-        if name in ("clk", "reg_clk"):
-            connections.append(f".{name}(clock)")
-        elif name in ("scan_en", "scan_mode"):
-            connections.append(f".{name}(1'b1)")
-        elif name in ("scan_in", "scan_out"):
-            connections.append(f".{name}({name})")
-        elif direction == "input":
-            size = 1 if not width else int(re.match(r"\[(\d+):(\d+)\]", width).group(1)) + 1
-            connections.append(f".{name}({size}'d0)")
-        else:
-            connections.append(f".{name}()")
-    lines.append(f"  {design} dut (")
-    lines.append(",\n".join(f"    {connection}" for connection in connections))
-    lines += ["  );", "", f"  always #{PERIOD_NS / 2} clock = ~clock;", ""]
+    lines += instance(design, ports, "dut", "1'b1", "")
+    lines += ["", f"  always #{PERIOD_NS / 2} clock = ~clock;", ""]
 
     # Each chain's stimulus as a constant, bit 0 shifted first
     for chain in chains:
@@ -233,6 +239,22 @@ def simulate(label, netlists, design, write_bench, work, timeout):
     return output
 
 
+def chain_results(output, chains, tag, rest):
+    # Each chain's line and the verdict, all of which must be printed
+    found = {}
+    verdict = None
+    for line in output:
+        match = re.fullmatch(rf"{tag} chain (\d+) {rest}", line)
+        if match:
+            found[int(match.group(1))] = match
+        match = re.fullmatch(rf"{tag} (PASS|FAIL) \d+ chains", line)
+        if match:
+            verdict = match.group(1)
+    if verdict is None or sorted(found) != sorted(chain["index"] for chain in chains):
+        raise Failure(f"simulation reported {len(found)} of {len(chains)} chains and verdict {verdict}")
+    return found, verdict
+
+
 def flush(label, netlists, design, chains, patterns, work, timeout):
     def write_bench(ports, path):
         cycles = max(len(bits) for bits in patterns.values())
@@ -240,17 +262,8 @@ def flush(label, netlists, design, chains, patterns, work, timeout):
         return cycles
 
     output = simulate(label, netlists, design, write_bench, work, timeout)
-    results = {}
-    verdict = None
-    for line in output:
-        match = re.fullmatch(r"FLUSH chain (\d+) length (\d+) checked (\d+) errors (\d+).*", line)
-        if match:
-            results[int(match.group(1))] = (int(match.group(3)), int(match.group(4)), line)
-        match = re.fullmatch(r"FLUSH (PASS|FAIL) \d+ chains", line)
-        if match:
-            verdict = match.group(1)
-    if verdict is None or sorted(results) != sorted(chain["index"] for chain in chains):
-        raise Failure(f"simulation reported {len(results)} of {len(chains)} chains and verdict {verdict}")
+    found, verdict = chain_results(output, chains, "FLUSH", r"length (\d+) checked (\d+) errors (\d+).*")
+    results = {index: (int(match.group(3)), int(match.group(4)), match.group(0)) for index, match in found.items()}
     for chain in chains:
         wanted = len(patterns[chain["index"]]) - chain["length"]
         if results[chain["index"]][0] != wanted:
@@ -285,24 +298,7 @@ def hold_testbench(design, ports, chains, load, stirred, path):
              f"  integer differ [0:{scan_width - 1}];",
              ""]
     for copy in ("a", "b"):
-        connections = []
-        for direction, width, name in ports:
-            if name in ("clk", "reg_clk"):
-                connections.append(f".{name}(clock)")
-            elif name in ("scan_en", "scan_mode"):
-                connections.append(f".{name}(scan_enable)")
-            elif name in ("scan_in", "scan_out"):
-                connections.append(f".{name}({name}_{copy})")
-            elif name in ("rst_n", "reg_rst_n"):
-                connections.append(f".{name}(1'b1)")
-            elif direction == "input":
-                size = 1 if not width else int(re.match(r"\[(\d+):(\d+)\]", width).group(1)) + 1
-                connections.append(f".{name}({size}'d0)")
-            else:
-                connections.append(f".{name}()")
-        lines.append(f"  {design} dut_{copy} (")
-        lines.append(",\n".join(f"    {connection}" for connection in connections))
-        lines.append("  );")
+        lines += instance(design, ports, f"dut_{copy}", "scan_enable", f"_{copy}", resets="1'b1")
     lines += ["", f"  always #{PERIOD_NS / 2} clock = ~clock;", "",
               f"  localparam [{longest - 1}:0] LOAD = {longest}'b{load[::-1]};",
               f"  localparam [{len(stirred) - 1}:0] STIRRED = {len(stirred)}'b{stirred[::-1]};",
@@ -348,17 +344,8 @@ def functional_hold(label, netlists, design, chains, generator, work, timeout):
         return 2 * longest + len(stirred)
 
     output = simulate(label, netlists, design, write_bench, work, timeout)
-    differ = {}
-    verdict = None
-    for line in output:
-        match = re.fullmatch(r"HOLD chain (\d+) differs (\d+)", line)
-        if match:
-            differ[int(match.group(1))] = int(match.group(2))
-        match = re.fullmatch(r"HOLD (PASS|FAIL) \d+ chains", line)
-        if match:
-            verdict = match.group(1)
-    if verdict is None or sorted(differ) != sorted(chain["index"] for chain in chains):
-        raise Failure(f"simulation reported {len(differ)} of {len(chains)} chains and verdict {verdict}")
+    found, verdict = chain_results(output, chains, "HOLD", r"differs (\d+)")
+    differ = {index: int(match.group(2)) for index, match in found.items()}
     for chain in chains:
         print(f"  HOLD chain {chain['index']} differs {differ[chain['index']]}")
     failed = sorted(index for index, count in differ.items() if count)

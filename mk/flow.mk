@@ -36,7 +36,7 @@ endef
 FORCE:
 
 .PHONY: FORCE synth floorplan pdn scan place congestion image abstract flow-settings clean_level \
-        stitch cts grt route eco final gds views
+        stitch cts grt route eco vt final gds views
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -219,6 +219,17 @@ $(BUILD_DIR)/6_3_eco.odb: $(BUILD_DIR)/hash/eco
 	@cat $(BUILD_DIR)/reports/6_3_eco_summary.rpt
 
 eco: $(BUILD_DIR)/6_3_eco.odb
+
+# LVT swaps on the paths that still miss setup
+$(BUILD_DIR)/hash/vt: $(BUILD_DIR)/6_3_eco.odb flow/eco_vt.tcl flow/eco_vt_apply.tcl $(ROUTE_INPUTS) FORCE
+	$(call update_hash,VT_SETUP_MARGIN_PS VT_HOLD_MARGIN_PS)
+
+$(BUILD_DIR)/6_4_vt.odb: $(BUILD_DIR)/hash/vt
+	$(call run_logged,$(OPENROAD_TCL) flow/eco_vt.tcl,6_4_vt)
+	$(call run_logged,$(OPENROAD_TCL) flow/eco_vt_apply.tcl,6_4_vt_apply)
+	@cat $(BUILD_DIR)/reports/6_4_vt_summary.rpt
+
+vt: $(BUILD_DIR)/6_4_vt.odb
 
 # ---------------------------------------------------------------------------
 # Fill and final database

@@ -140,3 +140,13 @@ export FILL_CELLS         := $(foreach flavour,R L,FILLERxp5_ASAP7_75t_$(flavour
 # Markers that are left after this many rounds are left to the ECO stage.
 export DETAIL_ROUTE_ITERATIONS := 24
 
+# ---------------------------------------------------------------------------
+# Threshold-voltage swaps on the routed database
+# ---------------------------------------------------------------------------
+
+# Paths within the setup margin take LVT twins, except on cells whose paths
+# have less than the hold margin. Fill starts from the swapped database.
+export VT_SETUP_MARGIN_PS := 15
+export VT_HOLD_MARGIN_PS  := 20
+FINAL_SOURCE              := 6_4_vt.odb
+

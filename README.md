@@ -68,7 +68,7 @@ Other targets:
 | `make bench`                              | sign-off design and bench checks of both levels |
 | `make stitch LEVEL=nhe_slice`             | scan chains stitched by location |
 | `make scan-flush LEVEL=nhe_slice`         | own scan shift simulation through every chain, and a functional-mode run showing that no register takes a scan input while `scan_en` is low, each with its self-test |
-| `make cts grt route eco final gds views LEVEL=nhe_slice` | clock tree, routing, repair on the routed database, fill, GDS and per-corner views of one level |
+| `make cts grt route eco vt final gds views LEVEL=nhe_slice` | clock tree, routing, repair on the routed database, LVT swaps on the last setup misses, fill, GDS and per-corner views of one level |
 | `make signoff`                            | every level rebuilt to GDS, `signoff run --record` at each, and the own checks |
 | `make handoff`                            | hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make flat-estimate`                      | flat timing of both placed levels, marked as an estimate |

@@ -92,7 +92,8 @@ of the plan found the rotated band masters (F1) and two update faults (F2,
 F3). The changed floorplan was then reviewed in the same way, against the
 requirements, the plan and the specification's floorplan, clocking and
 power chapters, by a reviewer with no part in it. Its findings are F4 to
-F8. F9 comes from the engine's global route in run T5.
+F8. F9 comes from the engine's global route in run T5, F10 from sign-off's
+drc of runs P9 and T9, and F11 from the engine's global route in run T9.
 
 .. table:: Floorplan change review
 
@@ -144,6 +145,19 @@ F8. F9 comes from the engine's global route in run T5.
         stages with data and a shared injection             the two west level-1 banks into a kept    against 3,927 in T5. Not routed.
         mask, and the read merge mixed west and             net before the east words.
         east banks in its gates.
+   F10  The plan's double-width clock rules       minor     The H-tree, the slice's SRAM branch and   Sign-off's drc: no width marker       open
+        (H-tree on M6 and M7, the slice's SRAM              its long trunk nets take three times the  at the slice (run P14). The engine
+        branch and long trunk nets) draw wires              minimum width with double spacing.        keeps 10 M6.W.3 markers on its
+        at an even multiple of the minimum                                                            two-round route (run T12).
+        width, which the kit's deck rejects
+        (108 markers in run P9).
+   F11  The engine's global route after the       serious   None yet. A 5.6 um channel made it worse  Global route of the engine (runs      open
+        trees leaves 17,182 overflow, most of it            (run T10), and rows in the channel, to    T9, T10 and T12).
+        over the level-1 master pairs, whose 534            hold the write registers and read merge,
+        pins face a 3.6 um channel. Over a                  need straps of their own (run T11).
+        master M6 is the only horizontal layer,
+        and 233 of each master's 266 nets lead
+        west to the 17 um band strip.
    ===  ========================================  ========  ========================================  ====================================  ======
 
 3 Noted without fault

@@ -42,6 +42,20 @@ typical-only, are estimates.
    P9   slice, ECO and sign-off  9255a51  +2.2      0          +6.8       47        112     2,282.8
    T9   top, detailed route      9255a51  -540.0    -          -303.2     17,182    27,755  -
         (2 rounds)
+   P10  slice, global route      adc6bca  -389.7    -          -31.8      493       -       -
+        (stopped)
+   P11  slice, global route      adc6bca  -191.6    -          -62.4      85        -       -
+        (stopped)
+   P12  slice, detailed route    adc6bca  -230.3    -          -38.2      76        -       -
+        (stopped)
+   T10  top, global route        a4deffe  -613.3    -          -289.3     25,255    -       -
+        (stopped)
+   T11  top, grid (stopped)      a4deffe  -         -          -          -         -       -
+   P13  slice, ECO and sign-off  42ac7b7  -5.4      -16        +5.9       59        4       2,318.5
+   T12  top, detailed route      42ac7b7  -610.9    -          -248.3     17,182    6,484   3,519.5
+        (2 rounds)
+   P14  slice, LVT swaps and     40ea35b  +21.2     0          +5.9       59        4       2,318.5
+        sign-off
    ===  =======================  =======  ========  =========  =========  ========  ======  =================
 
 The records are :doc:`p1_slice_place`, :doc:`p2_slice_congestion`,
@@ -65,3 +79,10 @@ P8's slack is on the extracted routed slice before repair (the ECO stage's
 first figures) and P9's is sign-off's after the ECO stage (hold at FF). T9's
 slack is the global route's estimate before any repair. The records are
 :doc:`p8_slice_clock_rules` (P8 and P9) and :doc:`t9_top_route`.
+P10 to P12 and T10 give the global route's slack before repair (hold at
+FF), T11 stopped in its grid stage, and P13, P14 and T12 give sign-off's
+slack (hold at FF; T12's from its two-round route). The DRC column of P13,
+P14 and T12 counts the deck's markers, and T12's area is the band's cell
+area. The records are :doc:`p10_slice_widths` (P10 to P14),
+:doc:`t10_top_channel` (T10 and T11), :doc:`t12_top_route` and
+:doc:`t9_top_ir`.

@@ -13,19 +13,24 @@ The target is ASAP7 at 1.0 GHz, about 110,000 placed cells and 40 SRAMs.
 ![Placed engine, run T3](runs/images/top_place_t3.png)
 
 The design is **not signed off**. Both levels are routed to GDS. The
-slice, routed again with clock routing rules that sped its detailed route
-several times, and repaired on its routed database, meets setup and hold
-at every corner (+2.2 ps, +6.8 ps, run P9) and passes 20 of sign-off's
-checks. Its clock skew at the ports, clock-pin and data slew, IR drop and
-the markers of its routing, LVS and DRC are open. The engine (T9) is a
-first, dirty pass: its global route after the trees left 17,182 overflow
-and its detailed route stopped after two rounds with 27,755 markers, so its
-sign-off and flat timing figures mostly measure that route. Sign-off's LVS
-of the engine was stopped by the kernel at 44.8 GB of memory and has no
-figure, and its macro check reads the band SRAMs in the slices' notches as
+slice (run P14) meets setup and hold at every corner (+21.2 ps, +5.9 ps)
+after its ECO stage and a stage of LVT swaps on the routed database, its
+static drop is 0.28%, and it passes 22 of sign-off's checks (SIGNOFF OPEN). Its data
+slew, clock skew at the ports, one clock pin's slew, and the shorts of its
+route at the SRAMs' pins (46 shorts, 3 of them found by LVS) and 4 DRC
+markers (bends) are open. The engine (T12) is still a dirty pass: its global route after the
+trees leaves 17,182 overflow, most of it over the two pairs of level-1
+master SRAMs in the slices' notches, and its detailed route stops after
+two rounds with 26,853 markers, so its sign-off and flat timing figures
+mostly measure that route. Widening the channel between a master pair did
+not help (run T10), and rows in that channel need a power grid of their
+own (run T11). Sign-off's LVS of the engine does not fit this machine's
+memory, and its macro check reads the band SRAMs in the slices' notches as
 overlaps, because the kit has no overlap layer to describe a notched
 partition; `scripts/check_floorplan.py` checks the macros against each
-slice's solid area instead. Every open item is in `signoff/pending`.
+slice's solid area instead. The RTL is not frozen yet, because the fix of
+the engine's band may change the master tables or the outline. Every open
+item is in `signoff/pending`.
 
 ## Targets
 
@@ -36,15 +41,15 @@ them (records in `runs/`).
 |------------------------------------------|--------------------|---------------------|-----|
 | Sustained lookup rate, one engine        | 3.99 per ns or more | 4.0 per ns          | bench test=workload (signoff bench) |
 | Latency, request to result               | 14 cycles, fixed   | checked on every result | bench, every run |
-| Setup and hold, flat, SS and FF          | met                | flat: -893.1 ps setup (SS, a scan path from a band lockup latch into a slice, timed in the functional mode), -249.9 ps hold (FF, liveness master words); slice alone +2.2 ps setup, +6.8 ps hold | T9 with P9, P9 |
-| H-tree tap arrivals                      | within 10 ps       | 3.0 ps at SS, 2.8 ps at FF, flat, extracted | T9 with P9 |
-| Insertion delay                          | 595 ps or less     | 685.2 ps at SS, a liveness master register, flat | T9 with P9 |
-| Skew across the hierarchy                | 100 ps or less     | 324.7 ps at SS, 264.8 ps at FF, flat, SRAMs included | T9 with P9 |
-| Hold buffers                             | under 8% of cell area | slice 4.15%, engine 0.47% | P9, T9 |
-| SLVT cells                               | 25% or less        | 0% at both levels   | P9, T9 |
-| Static IR drop per rail                  | 3% (0.5% slice, 2.5% top) | slice 0.540% VSS; engine 6.27% VDD, 7.51% VSS at the slice pins | P9, T9 |
-| Slice utilization                        | 52%                | 50.8% (routed)      | P9 |
-| Band utilization                         | 55%                | 57.1% (routed)      | T9 |
+| Setup and hold, flat, SS and FF          | met                | flat: -610.9 ps setup (SS, band paths of the two-round route), -250.0 ps hold (FF, liveness master words); slice alone +21.2 ps setup, +5.9 ps hold | T12 with P14, P14 |
+| H-tree tap arrivals                      | within 10 ps       | 6.5 ps at SS, 5.9 ps at FF, flat, extracted | T12 with P14 |
+| Insertion delay                          | 595 ps or less     | 690.8 ps at SS, a liveness master register, flat | T12 with P14 |
+| Skew across the hierarchy                | 100 ps or less     | 327.2 ps at SS, 272.4 ps at FF, flat, SRAMs included | T12 with P14 |
+| Hold buffers                             | under 8% of cell area | slice 4.46%, engine 0.47% | P14, T12 |
+| SLVT cells                               | 25% or less        | 0% at both levels   | P14, T12 |
+| Static IR drop per rail                  | 3% (0.5% slice, 2.5% top) | slice 0.27% VDD, 0.28% VSS; engine 6.27% VDD, 7.51% VSS at the node that the analysis gives each slice's supply (2.42% VSS with the slices' current entering along their straps, a diagnostic run) | P14, T12, record of T9's drop |
+| Slice utilization                        | 52%                | 51.0% (routed)      | P14 |
+| Band utilization                         | 55%                | 57.1% (routed)      | T12 |
 
 ## Using the repository
 

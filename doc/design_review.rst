@@ -151,12 +151,12 @@ drc of runs P9 and T9, and F11 from the engine's global route in run T9.
         at an even multiple of the minimum                                                            two-round route (run T12).
         width, which the kit's deck rejects
         (108 markers in run P9).
-   F11  The engine's global route after the       serious   None yet. A 5.6 um channel made it worse  Global route of the engine (runs      open
-        trees leaves 17,182 overflow, most of it            (run T10), and rows in the channel, to    T9, T10 and T12).
-        over the level-1 master pairs, whose 534            hold the write registers and read merge,
-        pins face a 3.6 um channel. Over a                  need straps of their own (run T11).
-        master M6 is the only horizontal layer,
-        and 233 of each master's 266 nets lead
+   F11  The engine's global route after the       serious   The east bank of each pair turns (MY) to  Global route of the engine (runs      open
+        trees leaves 17,182 overflow, most of it            face the gap between slices, open on      T9, T10, T12, T14 to T19). T14 left
+        over the level-1 master pairs, whose 534            every layer: 5,291 overflow (run T14).    5,291 overflow. Band logic held by
+        pins face a 3.6 um channel. Over a                  A 5.6 um channel made it worse (run       the pockets moved it about without
+        master M6 is the only horizontal layer,             T10), and rows in the channel need        lowering it (T13, T15 to T18).
+        and 233 of each master's 266 nets lead              straps of their own (run T11).
         west to the 17 um band strip.
    ===  ========================================  ========  ========================================  ====================================  ======
 

@@ -607,18 +607,25 @@ listed below.
    ============  ====================================================================
    Pocket above  Contents
    ============  ====================================================================
-   ``u_slice0``  master level-1 banks 0 (MY) and 1 (R0), facing across a 3.64 um
-                 channel
+   ``u_slice0``  master level-1 banks 0 and 1 (both MY), a 3.64 um channel between
+                 them, bank 1's pins facing the gap to ``u_slice1``
    ``u_slice1``  the 25 x 25 um keep-out at the north edge and the west level-1
                  branch's detour, no cells
-   ``u_slice2``  master level-1 banks 2 (MY) and 3 (R0), as above ``u_slice0``
+   ``u_slice2``  master level-1 banks 2 and 3 (both MY), as above ``u_slice0``
    ``u_slice3``  master level-2 banks stacked (MY), a 12 um plain channel, master
                  adjacency banks stacked (R0)
    ============  ====================================================================
 
-The master level-1 pairs leave only a 3.64 um channel between them. Their
-pins reach it on M4 and leave on M5 and M6 over the masters, which the top
-may route across, so the channel needs room only for the pin stubs and vias.
+Both banks of a master level-1 pair face east. The west bank's pins reach
+the 3.64 um channel between the banks on M4 and leave on M5 and M6 over the
+masters, which the top may route across. The east bank's pins face the gap
+between slices, which is open on every layer from M1 to M7, so its nets
+reach the strip above the gap without crossing a master. Facing each
+other, the two banks put 534 pins into the channel, and all their nets
+left over the masters on M6, the only horizontal layer there. The
+engine's global route after the trees then left 17,182 overflow (run
+T12), against 5,291 with the east bank turned (run T14).
+
 Every master input (enable, write enable, address and write word) is
 registered in the strip beside its pocket, and the read words are masked
 per bank and merged by OR in the strip. The merge ORs the two west level-1
@@ -707,8 +714,9 @@ Two points remain open after the first engine placement and global route:
   cells are kept out of every box and its placement is legal against the
   real outlines (run T3), but the sign-off macro check of the whole engine
   has not yet run.
-- The 3.64 um channels between the master level-1 pairs depend on the top's
-  M5 and M6 over the masters for pin escape.
+- The west bank of each master level-1 pair depends on the top's M5 and M6
+  over the masters for pin escape, and the engine's global route still
+  overflows over the pairs and beside the keep-out (runs T14 to T19).
 
 11 Power
 ========

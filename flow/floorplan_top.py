@@ -175,16 +175,19 @@ def pocket(index):
     return (slice_x[index] + notch_x, slice_y + notch_y, slice_x[index] + slice_width, core_top)
 
 
-# Masters stand upright in the pockets with their pins facing each other:
-# L1 banks 0 and 1 above u_slice0, banks 2 and 3 above u_slice2, the L2
-# and adjacency stacks above u_slice3 as in the slice itself.
+# Masters stand upright in the pockets: L1 banks 0 and 1 above u_slice0,
+# banks 2 and 3 above u_slice2, the L2 and adjacency stacks above u_slice3
+# as in the slice itself. Both level-1 banks of a pair face east. Facing
+# each other, their 534 pins shared a 3.64 um channel whose nets all left
+# over the masters on M6 (run T12), so the east bank's pins face the gap
+# to the next slice instead, which is open on every layer.
 site = 0.054
 for pair, index in ((0, 0), (1, 2)):
     left, bottom, right, top = pocket(index)
     bank_width = level1[0].getMaster().getWidth() / dbu
     bank_height = level1[0].getMaster().getHeight() / dbu
     place(level1[2 * pair], snap_up(left, site), top - bank_height, "MY")
-    place(level1[2 * pair + 1], math.floor((right - bank_width) / site) * site, top - bank_height, "R0")
+    place(level1[2 * pair + 1], math.floor((right - bank_width) / site) * site, top - bank_height, "MY")
 left, bottom, right, top = pocket(3)
 for order, inst in enumerate(level2):
     place(inst, snap_up(left, site), top - (order + 1) * inst.getMaster().getHeight() / dbu, "MY")

@@ -14,49 +14,57 @@ typical-only, are estimates.
 
 .. table:: Runs
 
-   ===  =======================  =======  ========  =========  =========  ========  ======  =================
-   Run  Level and stage          Commit   WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC     Cell area (um2)
-   ===  =======================  =======  ========  =========  =========  ========  ======  =================
-   P1   slice, placement         551695a  +122.2    0          +27.4      -         -       9,783 with macros
-   P2   slice, global route      551695a  -         -          -          4,367     -       -
-   F1   top, floorplan           551695a  -         -          -          -         -       -
-   T1   top, grid and placement  aba9c8f  -636.0    -79,720.6  +55.9      not run   -       10,503 band
-   P3   slice, global route      3b22746  +75.5     0          +27.4      112       -       49.8% util.
-   T2   top, placement           440cbf0  -246.8    -16,204.4  +56.6      not run   -       10,964 band
-   S1   both, scan chains        92b8e42  -         -          -          -         -       -
-   C1   top, H-tree trial        a486d18  -238.2    -21,968    -95.3      -         -       -
-   T3   top, global route        fe913a8  +6.2      0          +57.1      23,094    -       10,803 band
-   P4   slice, global route      0ae413a  -364.3    -13,248    -173.8     56        -       2,330 cells
-   T4   top, global route        588bbbf  +1.0      0          +56.4      8,389     -       55.2% band
-   T5   top, global route        a2fef2d  +1.1      0          +56.5      3,927     -       54.8% band
-   P5   slice, detailed route    2499702  -126.7    -          -143.1     153       112     2,248 cells
-   P6   slice, global route      d43bd2a  -533.5    -          -165.8     46        -       -
-   T6   top, trees (route        d6b5ba0  +8.5      0          +14.8      stopped   -       -
+   ===  =======================  ========  ========  =========  =========  ========  ======  =================
+   Run  Level and stage          Commit    WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC     Cell area (um2)
+   ===  =======================  ========  ========  =========  =========  ========  ======  =================
+   P1   slice, placement         551695a   +122.2    0          +27.4      -         -       9,783 with macros
+   P2   slice, global route      551695a   -         -          -          4,367     -       -
+   F1   top, floorplan           551695a   -         -          -          -         -       -
+   T1   top, grid and placement  aba9c8f   -636.0    -79,720.6  +55.9      not run   -       10,503 band
+   P3   slice, global route      3b22746   +75.5     0          +27.4      112       -       49.8% util.
+   T2   top, placement           440cbf0   -246.8    -16,204.4  +56.6      not run   -       10,964 band
+   S1   both, scan chains        92b8e42   -         -          -          -         -       -
+   C1   top, H-tree trial        a486d18   -238.2    -21,968    -95.3      -         -       -
+   T3   top, global route        fe913a8   +6.2      0          +57.1      23,094    -       10,803 band
+   P4   slice, global route      0ae413a   -364.3    -13,248    -173.8     56        -       2,330 cells
+   T4   top, global route        588bbbf   +1.0      0          +56.4      8,389     -       55.2% band
+   T5   top, global route        a2fef2d   +1.1      0          +56.5      3,927     -       54.8% band
+   P5   slice, detailed route    2499702   -126.7    -          -143.1     153       112     2,248 cells
+   P6   slice, global route      d43bd2a   -533.5    -          -165.8     46        -       -
+   T6   top, trees (route        d6b5ba0   +8.5      0          +14.8      stopped   -       -
         stopped)
-   T7   top, placement route     5adfc6c  -265.3    -2,290.4   +56.0      1,143     -       55.3% band
-   T8   top, trees               5b14907  -117.5    -1,202.8   +15.0      -         -       55.2% band
-   P7   slice, detailed route    d2f893d  -198.2    -7,628     -65.6      41        588     2,238.2
+   T7   top, placement route     5adfc6c   -265.3    -2,290.4   +56.0      1,143     -       55.3% band
+   T8   top, trees               5b14907   -117.5    -1,202.8   +15.0      -         -       55.2% band
+   P7   slice, detailed route    d2f893d   -198.2    -7,628     -65.6      41        588     2,238.2
         (6 rounds)
-   P8   slice, detailed route    9255a51  -435.8    -          -196.1     60        31      -
+   P8   slice, detailed route    9255a51   -435.8    -          -196.1     60        31      -
         (ECO stopped)
-   P9   slice, ECO and sign-off  9255a51  +2.2      0          +6.8       47        112     2,282.8
-   T9   top, detailed route      9255a51  -540.0    -          -303.2     17,182    27,755  -
+   P9   slice, ECO and sign-off  9255a51   +2.2      0          +6.8       47        112     2,282.8
+   T9   top, detailed route      9255a51   -540.0    -          -303.2     17,182    27,755  -
         (2 rounds)
-   P10  slice, global route      adc6bca  -389.7    -          -31.8      493       -       -
+   P10  slice, global route      adc6bca   -389.7    -          -31.8      493       -       -
         (stopped)
-   P11  slice, global route      adc6bca  -191.6    -          -62.4      85        -       -
+   P11  slice, global route      adc6bca   -191.6    -          -62.4      85        -       -
         (stopped)
-   P12  slice, detailed route    adc6bca  -230.3    -          -38.2      76        -       -
+   P12  slice, detailed route    adc6bca   -230.3    -          -38.2      76        -       -
         (stopped)
-   T10  top, global route        a4deffe  -613.3    -          -289.3     25,255    -       -
+   T10  top, global route        a4deffe   -613.3    -          -289.3     25,255    -       -
         (stopped)
-   T11  top, grid (stopped)      a4deffe  -         -          -          -         -       -
-   P13  slice, ECO and sign-off  42ac7b7  -5.4      -16        +5.9       59        4       2,318.5
-   T12  top, detailed route      42ac7b7  -610.9    -          -248.3     17,182    6,484   3,519.5
+   T11  top, grid (stopped)      a4deffe   -         -          -          -         -       -
+   P13  slice, ECO and sign-off  42ac7b7   -5.4      -16        +5.9       59        4       2,318.5
+   T12  top, detailed route      42ac7b7   -610.9    -          -248.3     17,182    6,484   3,519.5
         (2 rounds)
-   P14  slice, LVT swaps and     40ea35b  +21.2     0          +5.9       59        4       2,318.5
+   P14  slice, LVT swaps and     40ea35b   +21.2     0          +5.9       59        4       2,318.5
         sign-off
-   ===  =======================  =======  ========  =========  =========  ========  ======  =================
+   T13  top, placement           1eedb76+  -784.4    -94,886.8  +56.5      not run   -       55.8% band
+        (stopped)
+   T14  top, global route        1eedb76+  -503.7    -          -178.9     5,291     -       55.3% band
+   T15  top, global route        1eedb76+  -875.2    -          -374.4     22,447    -       55.9% band
+   T16  top, global route        1eedb76+  -623.3    -          -243.7     6,901     -       55.3% band
+   T17  top, global route        1eedb76+  -791.0    -          -327.9     7,030     -       55.2% band
+        (stopped in repair)
+   T18  top, global route        1eedb76+  -595.9    -          -215.7     7,370     -       55.5% band
+   ===  =======================  ========  ========  =========  =========  ========  ======  =================
 
 The records are :doc:`p1_slice_place`, :doc:`p2_slice_congestion`,
 :doc:`f1_top_floorplan`, :doc:`t1_top_place`,
@@ -85,4 +93,8 @@ slack (hold at FF; T12's from its two-round route). The DRC column of P13,
 P14 and T12 counts the deck's markers, and T12's area is the band's cell
 area. The records are :doc:`p10_slice_widths` (P10 to P14),
 :doc:`t10_top_channel` (T10 and T11), :doc:`t12_top_route` and
-:doc:`t9_top_ir`.
+:doc:`t9_top_ir`. T13 gives placed slack on ideal clocks, T14 to T18 the
+first global route's slack after the trees, before any repair (hold at
+FF). A commit marked + ran with the changes that their record,
+:doc:`t13_top_band`, describes: T14's floorplan was committed after it,
+and the placement changes of T13 and T15 to T18 were not.

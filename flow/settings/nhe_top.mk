@@ -10,6 +10,12 @@ export SLICE_BUILD   := build/nhe_slice
 export EXTRA_LEFS    := $(SLICE_BUILD)/nhe_slice.lef
 EXTRA_GDS            := $(SLICE_BUILD)/6_final.gds
 
+# Runs repeat exactly only at one thread count, and the band's congestion
+# swings with small changes to its placement (runs T13 to T18). The
+# engine's runs from T14 on were made on five threads, so every stage of
+# the engine runs on five.
+override FLOW_THREADS := 5
+
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
@@ -138,8 +144,9 @@ export SETUP_MARGIN_PS         := 10
 export HOLD_MARGIN_PS          := 15
 export HOLD_BUFFER_PERCENT     := 20
 
-# Repair waits for the routed database, as in the slice, because each
-# global route of the engine takes over an hour.
+# Repair waits for the routed database, as in the slice. On the engine's
+# global-route wires, repair_design alone ran over 15 minutes on one thread
+# (run T19), where the whole global route takes about eight.
 export GRT_REPAIR         := 0
 
 # ---------------------------------------------------------------------------
@@ -148,6 +155,7 @@ export GRT_REPAIR         := 0
 
 export FILL_CELLS         := $(foreach flavour,R L,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour) \
                              $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(flavour)))
-# The first pass stops after two rounds: the global route still overflows,
-# so later rounds would only move the same markers about.
-export DETAIL_ROUTE_ITERATIONS := 2
+# The global route still leaves 5,291 overflow (run T14), most of it over
+# the east master pair and beside the keep-out. Two rounds left T12's
+# route with 26,853 markers, so the router gets ten.
+export DETAIL_ROUTE_ITERATIONS := 10

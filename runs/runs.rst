@@ -64,6 +64,11 @@ typical-only, are estimates.
    T17  top, global route        1eedb76+  -791.0    -          -327.9     7,030     -       55.2% band
         (stopped in repair)
    T18  top, global route        1eedb76+  -595.9    -          -215.7     7,370     -       55.5% band
+   T20  top, global route        e00cc44+  -429.1    -          -177.3     6,605     -       55.2% band
+   P15  slice, repair after the  e00cc44+  -55.9     -          -9.6       -         8       2,329
+        ECO (not kept)
+   M1   both, make signoff       1eedb76   +21.2     0          +5.9       17,182    4       2,318.5
+        (stopped at the top)
    ===  =======================  ========  ========  =========  =========  ========  ======  =================
 
 The records are :doc:`p1_slice_place`, :doc:`p2_slice_congestion`,
@@ -95,6 +100,12 @@ area. The records are :doc:`p10_slice_widths` (P10 to P14),
 :doc:`t10_top_channel` (T10 and T11), :doc:`t12_top_route` and
 :doc:`t9_top_ir`. T13 gives placed slack on ideal clocks, T14 to T18 the
 first global route's slack after the trees, before any repair (hold at
-FF). A commit marked + ran with the changes that their record,
+FF), and so does T20. A commit marked + ran with the changes that their record,
 :doc:`t13_top_band`, describes: T14's floorplan was committed after it,
-and the placement changes of T13 and T15 to T18 were not.
+and the placement changes of T13, T15 to T18 and T20 were not. P15
+gives sign-off's slack of its first round (hold at FF) with a stage after
+the ECO that was not committed, and its record is
+:doc:`p15_slice_repair`. M1 is ``make signoff`` from a clean checkout,
+stopped in the engine's detailed route: slack, DRC and area are the
+slice's sign-off figures, overflow the engine's global route. Its record
+is :doc:`m1_make_signoff`.

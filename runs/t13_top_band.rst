@@ -49,6 +49,9 @@ T17
 T18
    T17 with the cells on the banks' pins (read masks, write and address
    drivers) held with the pocket registers.
+T20
+   T14 with only the east centre stage held over ``u_slice2``'s pins,
+   where T14 had it midway, over the east pair.
 
 Results
 -------
@@ -65,6 +68,7 @@ Results
    T16    454    781    972    820    1,138  1,268  -193.4    6,901      4,312     -623.3
    T17    522    1,121  1,093  818    846    1,040  -268.4    7,030      3,992     -791.0
    T18    569    782    1,046  789    791    1,057  -191.3    7,370      2,993     -595.9
+   T20    572    729    947    782    981    1,240  -182.8    6,605      4,090     -429.1
    =====  =====  =====  =====  =====  =====  =====  ========  =========  ========  ========
 
 T14's report, after the trees::
@@ -83,7 +87,9 @@ elsewhere: with the read register east of the east pair (T15), the west
 pair's read masks went west of their pocket, 148 read outputs crossed its
 west bank and the overflow rose to 22,447. With the centre stages beside
 the keep-out (T17), the east pair's crossings fell to 846 and 1,040, and
-the strip over ``u_slice1`` filled instead.
+the strip over ``u_slice1`` filled instead. With the east stage alone moved
+(T20), the overflow over the east pair rose from about 2,900 to about
+5,000.
 
 Outcome
 -------

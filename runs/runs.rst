@@ -69,6 +69,8 @@ typical-only, are estimates.
         ECO (not kept)
    M1   both, make signoff       1eedb76   +21.2     0          +5.9       17,182    4       2,318.5
         (stopped at the top)
+   T19  top, detailed route      e00cc44+  -490.6    -          -179.5     5,291     1,916   3,397.4
+        (10 rounds)
    ===  =======================  ========  ========  =========  =========  ========  ======  =================
 
 The records are :doc:`p1_slice_place`, :doc:`p2_slice_congestion`,
@@ -108,4 +110,7 @@ the ECO that was not committed, and its record is
 :doc:`p15_slice_repair`. M1 is ``make signoff`` from a clean checkout,
 stopped in the engine's detailed route: slack, DRC and area are the
 slice's sign-off figures, overflow the engine's global route. Its record
-is :doc:`m1_make_signoff`.
+is :doc:`m1_make_signoff`. T19 gives sign-off's slack of the routed
+engine, filled from its detailed route where the flow would first run the
+ECO stage, with the views of P14 (hold at its worst corner, TT), its deck's
+markers and the band's cell area; its record is :doc:`t13_top_band`.

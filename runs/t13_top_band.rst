@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. t13_top_band.rst : master pairs and band placement, runs T13 to T18
+.. t13_top_band.rst : master pairs and band placement, runs T13 to T20
 .. ===========================================================================
 
 ===================================================
-T13 to T18: master pairs and band placement
+T13 to T20: master pairs and band placement
 ===================================================
 
 These runs attacked the engine's global-route overflow over the two
@@ -97,5 +97,63 @@ Outcome
 The turned east banks are kept (``flow/floorplan_top.py``), with T14's
 placement script. The band's placement is not stable under small changes,
 so the same floorplan gave from 5,291 to 22,447 overflow, and T14's figure
-was measured on five threads only. The route of T14's placement is run
-T19.
+was measured on five threads only. The engine's stages are therefore
+pinned to five threads. The route of T14's placement is run T19.
+
+T19: the route
+--------------
+
+T19 took T14's database on, on five threads, with the views of slice run
+P14 (whose abstract equals P9's). A first attempt repaired on the global
+route's wires: ``repair_design`` alone ran 17 minutes on one thread and was
+stopped, so repair stays on the routed database, as before. The detailed
+route ran its ten rounds in 2 h 15 min::
+
+   Number of violations = 19549, 8008, 7543, 5917, 5718, 5598, 5481, 5380, 5266, 5229
+   router markers     4823
+
+T12's two rounds had ended at 26,853. Of T19's markers, about 3,400 lie
+over the east pair (x = 375 to 425 um), about 630 over the west pair and
+about 530 beside the keep-out; 3,102 are on M6. The ECO stage was not run
+on the engine: fill and the final database were made from the routed
+database. Its own extraction gives setup -489.4 ps and hold -178.6 ps, and
+the registers' clock arrivals spread over 480 ps at SS, with 486.7 ps of
+clock slew at a liveness master register. The engine's floorplan check
+finds 9 nets through the keep-out (31 in T12), and hold buffers are 0.36%
+of the band's cell area with no SLVT cell.
+
+Sign-off ran every check but lvs, with the views of P14, and was
+recorded::
+
+   SIGNOFF PARTIAL nhe_top (not signed off): 20 passed; open: macros, routing, ir, drc, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record; not run: lvs
+
+.. table:: Engine sign-off and flat timing, T12 against T19
+
+   ==============================  ==================  ==================
+   Figure                          T12                 T19
+   ==============================  ==================  ==================
+   Global-route overflow           17,182              5,291
+   Router markers                  26,853 (2 rounds)   4,823 (10 rounds)
+   Routing shorts                  9,467               1,937
+   DRC deck markers                6,484               1,916
+   Setup, SS                       -610.9 ps           -490.6 ps
+   Hold, worst corner              -248.3 ps           -179.5 ps
+   Slew over 320 ps, SS (pins)     2,772               1,980
+   Clock-pin slew, TT              687.7 ps            477.7 ps
+   Nets through the keep-out       31                  9
+   Flat insertion, SS              690.8 ps            656.4 ps
+   Flat skew, SS                   327.2 ps            315.6 ps
+   Flat tap spread, SS / FF        6.5 / 5.9 ps        3.1 / 2.7 ps
+   ==============================  ==================  ==================
+
+Flat timing (``scripts/flat_timing.py`` on T19's sign-off netlist and
+parasitics with the slices of P14) puts the insertion and skew misses at
+the liveness master's gated words, and finds the scan path at the slice
+boundary 64.1 ps short of hold at SS and 83.7 ps at FF. The routed engine
+is pictured in ``runs/images/top_route_t19.png``.
+
+The east pair keeps most of the markers because the band logic straddles
+it: the read register is held on both its sides, the east centre stage
+stands midway over it, and the liveness vector's registers spread from
+x = 200 to 510 um, so about 1,100 nets cross each of its banks against
+about 720 to 930 over the west pair.

@@ -10,27 +10,40 @@ copy of the tables; the top holds the register port, the update
 sequencer, the liveness master, the master copies and the broadcast bus.
 The target is ASAP7 at 1.0 GHz, about 110,000 placed cells and 40 SRAMs.
 
-![Placed engine, run T3](runs/images/top_place_t3.png)
+![Routed engine, run T19](runs/images/top_route_t19.png)
 
 The design is **not signed off**. Both levels are routed to GDS. The
 slice (run P14) meets setup and hold at every corner (+21.2 ps, +5.9 ps)
 after its ECO stage and a stage of LVT swaps on the routed database, its
-static drop is 0.28%, and it passes 22 of sign-off's checks (SIGNOFF OPEN). Its data
-slew, clock skew at the ports, one clock pin's slew, and the shorts of its
-route at the SRAMs' pins (46 shorts, 3 of them found by LVS) and 4 DRC
-markers (bends) are open. The engine (T12) is still a dirty pass: its global route after the
-trees leaves 17,182 overflow, most of it over the two pairs of level-1
-master SRAMs in the slices' notches, and its detailed route stops after
-two rounds with 26,853 markers, so its sign-off and flat timing figures
-mostly measure that route. Widening the channel between a master pair did
-not help (run T10), and rows in that channel need a power grid of their
-own (run T11). Sign-off's LVS of the engine does not fit this machine's
-memory, and its macro check reads the band SRAMs in the slices' notches as
-overlaps, because the kit has no overlap layer to describe a notched
-partition; `scripts/check_floorplan.py` checks the macros against each
-slice's solid area instead. The RTL is not frozen yet, because the fix of
-the engine's band may change the master tables or the outline. Every open
-item is in `signoff/pending`.
+static drop is 0.28%, and it passes 22 of sign-off's checks (SIGNOFF
+OPEN). `make signoff` from a clean checkout rebuilds it with exactly these
+figures (run M1). Its data slew, clock skew at the ports, one clock pin's
+slew, the shorts of its route at the SRAMs' pins (46 shorts, 3 of them
+found by LVS) and 4 DRC markers (bends) are open; a repair stage after the
+ECO halved the slew misses but lost setup and hold, and was not kept (run
+P15).
+
+The engine (run T19) is routed on a cleaner but still congested global
+route. With the east master SRAM of each level-1 pair turned to face the
+gap between slices, the global route after the trees leaves 5,291
+overflow (run T14) where it left 17,182 (run T12), and ten rounds of detailed route
+end at 4,823 markers (26,853 after two rounds in run T12), most of them
+over the east master pair. Its sign-off gives -490.6 ps of setup and
+-179.5 ps of hold on band paths with no repair on the routed wires, and
+the liveness master's gated clocks reach 478 ps of slew. The band's
+placement is unstable under small changes (runs T13 to T20), so the
+engine's stages run on a fixed five threads. Sign-off's LVS of the engine
+does not fit this machine's memory, and its macro check reads the band
+SRAMs in the slices' notches as overlaps, because the kit has no overlap
+layer to describe a notched partition; `scripts/check_floorplan.py` checks
+the macros against each slice's solid area instead. The engine's static
+drop figure is set by the node at which the analysis lumps each slice's
+current (record of T9's drop). Every open item is in `signoff/pending`.
+
+The RTL is frozen as it stands since commit 07d0ea3. The engine's
+congestion was met in its floorplan, and no report calls for an RTL
+change. A later RTL change needs a reason from a report, a review or a
+failing test, given in its commit and in `runs/`.
 
 ## Targets
 
@@ -41,15 +54,15 @@ them (records in `runs/`).
 |------------------------------------------|--------------------|---------------------|-----|
 | Sustained lookup rate, one engine        | 3.99 per ns or more | 4.0 per ns          | bench test=workload (signoff bench) |
 | Latency, request to result               | 14 cycles, fixed   | checked on every result | bench, every run |
-| Setup and hold, flat, SS and FF          | met                | flat: -610.9 ps setup (SS, band paths of the two-round route), -250.0 ps hold (FF, liveness master words); slice alone +21.2 ps setup, +5.9 ps hold | T12 with P14, P14 |
-| H-tree tap arrivals                      | within 10 ps       | 6.5 ps at SS, 5.9 ps at FF, flat, extracted | T12 with P14 |
-| Insertion delay                          | 595 ps or less     | 690.8 ps at SS, a liveness master register, flat | T12 with P14 |
-| Skew across the hierarchy                | 100 ps or less     | 327.2 ps at SS, 272.4 ps at FF, flat, SRAMs included | T12 with P14 |
-| Hold buffers                             | under 8% of cell area | slice 4.46%, engine 0.47% | P14, T12 |
-| SLVT cells                               | 25% or less        | 0% at both levels   | P14, T12 |
-| Static IR drop per rail                  | 3% (0.5% slice, 2.5% top) | slice 0.27% VDD, 0.28% VSS; engine 6.27% VDD, 7.51% VSS at the node that the analysis gives each slice's supply (2.42% VSS with the slices' current entering along their straps, a diagnostic run) | P14, T12, record of T9's drop |
+| Setup and hold, flat, SS and FF          | met                | flat: -490.6 ps setup (SS, liveness master update paths, no repair on routed wires), -178.6 ps hold (FF, liveness master scan paths); slice alone +21.2 ps setup, +5.9 ps hold | T19 with P14, P14 |
+| H-tree tap arrivals                      | within 10 ps       | 3.1 ps at SS, 2.7 ps at FF, flat, extracted | T19 with P14 |
+| Insertion delay                          | 595 ps or less     | 656.4 ps at SS, a liveness master register, flat | T19 with P14 |
+| Skew across the hierarchy                | 100 ps or less     | 315.6 ps at SS, 224.2 ps at FF, flat, SRAMs included | T19 with P14 |
+| Hold buffers                             | under 8% of cell area | slice 4.46%, engine 0.36% | P14, T19 |
+| SLVT cells                               | 25% or less        | 0% at both levels   | P14, T19 |
+| Static IR drop per rail                  | 3% (0.5% slice, 2.5% top) | slice 0.27% VDD, 0.28% VSS; engine 6.27% VDD, 7.51% VSS at the node that the analysis gives each slice's supply (2.42% VSS with the slices' current entering along their straps, a diagnostic run) | P14, T19, record of T9's drop |
 | Slice utilization                        | 52%                | 51.0% (routed)      | P14 |
-| Band utilization                         | 55%                | 57.1% (routed)      | T12 |
+| Band utilization                         | 55%                | 56.4% (routed)      | T19 |
 
 ## Using the repository
 

@@ -9,7 +9,7 @@ M1: ``make signoff`` from a clean checkout
 M1 ran ``make signoff FLOW_THREADS=5`` in a fresh clone of commit 1eedb76,
 with an empty build folder. It was stopped in the engine's detailed route,
 after about 2 h 53 min of run time, because the engine's ECO stage, GDS and
-sign-off could not end within the session. It was paused for 24 minutes
+sign-off could not end in the time left for it. It was paused for 24 minutes
 while run T20 took its cores, which these times leave out.
 
 Slice

@@ -128,6 +128,137 @@ foreach net [$block getNets] {
     utl::info FLW 66 "cts: [$net getName] split into $groups_count groups"
 }
 
+# A leaf buffer whose registers lie on both sides of a master or the
+# keep-out is legalized beside the obstacle, and its net crosses it on M6
+# alone. Such leaves reached 478 ps of clock-pin slew after routing (run
+# T19). Each leaf net whose registers span an obstacle or more than the
+# cluster diameter is split into runs along x, cut at every obstacle, with
+# a driver of its own among each run's registers.
+set obstacles {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] ne $::env(SLICE_MASTER)} {
+        set box [$inst getBBox]
+        lappend obstacles [list [$box xMin] [$box xMax]]
+    }
+}
+set keepout_size [expr {round($::env(KEEPOUT_UM) * $dbu)}]
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box getDX] == $keepout_size && [$box getDY] == $keepout_size} {
+        lappend obstacles [list [$box xMin] [$box xMax]]
+    }
+}
+
+proc obstacle_between {low high} {
+    foreach span $::obstacles {
+        if {[lindex $span 0] >= $low && [lindex $span 1] <= $high} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set diameter [expr {round($::env(CTS_CLUSTER_UM) * $dbu)}]
+set leaf_splits 0
+set clone_count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} {
+        continue
+    }
+    set driver ""
+    set loads {}
+    set plain 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+            set master [[$iterm getInst] getMaster]
+            if {![$master isSequential] || [$master isBlock]} {
+                set plain 0
+            }
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    if {$driver eq "" || !$plain || [llength $loads] < 2} {
+        continue
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set low [lindex $loads 0 0]
+    set high [lindex $loads end 0]
+    if {$high - $low <= $diameter && ![obstacle_between $low $high]} {
+        continue
+    }
+    set runs {}
+    set run {}
+    foreach load $loads {
+        if {[llength $run] > 0 && ([lindex $load 0] - [lindex $run 0 0] > $diameter
+            || [obstacle_between [lindex $run end 0] [lindex $load 0]])} {
+            lappend runs $run
+            set run {}
+        }
+        lappend run $load
+    }
+    lappend runs $run
+    if {[llength $runs] < 2} {
+        continue
+    }
+    # A buffer's runs are driven by copies of it from its own input net, so
+    # every register keeps the same number of levels. A gate's runs get a
+    # buffer each below it.
+    set clone [expr {[[$driver getMaster] getName] in [concat $::env(CTS_BUFFERS) $::env(CTS_ROOT_BUFFER)]}]
+    set source_net ""
+    if {$clone} {
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set source_net [$iterm getNet]
+            }
+        }
+    }
+    foreach run $runs {
+        set sum_x 0
+        set sum_y 0
+        foreach load $run {
+            incr sum_x [lindex $load 0]
+            incr sum_y [lindex $load 1]
+        }
+        set x [expr {$sum_x / [llength $run]}]
+        set y [expr {$sum_y / [llength $run]}]
+        if {!$clone} {
+            insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) 0] -net [$net getName] \
+                -load_pins [lmap load $run {get_pins [pin_name [lindex $load 2]]}] \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name leaf_run -net_name leaf_run
+            continue
+        }
+        if {$run eq [lindex $runs 0]} {
+            set copy $driver
+        } else {
+            incr clone_count
+            set copy [odb::dbInst_create $block [$driver getMaster] leaf_copy_$clone_count]
+            set copy_net [odb::dbNet_create $block leaf_copy_net_$clone_count]
+            $copy_net setSigType CLOCK
+            foreach iterm [$copy getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm connect $source_net
+                } elseif {[$iterm isOutputSignal]} {
+                    $iterm connect $copy_net
+                }
+            }
+            foreach load $run {
+                set iterm [lindex $load 2]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+    }
+    incr leaf_splits
+}
+utl::info FLW 67 "cts: $leaf_splits leaf nets split into runs at obstacles and the cluster diameter"
+
 # Registers of one gate lie up to 200 um apart in the band, and the tree
 # builder leaves long leaf wires to them. Those wires get repeaters. The
 # H-tree nets are dont_touch, so a trunk longer than the repair's limit

@@ -51,8 +51,9 @@ route_globally $report_dir/6_1_grt_congestion
 # ---------------------------------------------------------------------------
 
 # Scan enable is left free, as before the tree, so that shift paths keep
-# their hold repair. The global route is run again after repair, because
-# its incremental mode stops on any overflow.
+# their hold repair, and held at 0 for setup repair, so that no scan path
+# is timed against the core clock. The global route is run again after
+# repair, because its incremental mode stops on any overflow.
 unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 estimate_parasitics -global_routing
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -62,8 +63,13 @@ if {$::env(GRT_REPAIR) && ($setup_slack < 0 || $hold_slack < 0)} {
     # Slew and load first, because the routed wires are longer than the
     # placement estimate: the reset tree's INVx1 met 507 ps of slew there.
     repair_design
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp -skip_buffer_removal -max_passes $::env(GRT_REPAIR_PASSES)
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+    set_case_analysis 0 [get_ports $::env(SCAN_ENABLE_PORT)]
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp -skip_buffer_removal \
+        -max_passes $::env(GRT_REPAIR_PASSES)
+    unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+    if {$::env(GRT_REPAIR_HOLD)} {
+        repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+    }
     detailed_placement
     check_placement -verbose
     route_globally $report_dir/6_1_grt_repaired

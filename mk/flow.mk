@@ -17,6 +17,10 @@ export BUILD_DIR := build/$(LEVEL)
 OPENROAD_TCL := $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS)
 OPENROAD_PY  := $(OPENROAD) -python -no_splash -exit -threads $(FLOW_THREADS)
 
+# A level may route on a thread count of its own.
+ROUTE_THREADS ?= $(FLOW_THREADS)
+OPENROAD_ROUTE := $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS)
+
 # Each run keeps its log next to the database it writes.
 run_logged = mkdir -p $(BUILD_DIR)/logs && ( $(1) ) > $(BUILD_DIR)/logs/$(2).log 2>&1 || { tail -30 $(BUILD_DIR)/logs/$(2).log; exit 1; }
 
@@ -160,6 +164,7 @@ stitch: $(BUILD_DIR)/4_3_stitch.odb
 CTS_SOURCE ?= 4_place.odb
 export GRT_CONGESTION_ITERATIONS ?= 50
 export GRT_REPAIR ?= 1
+export GRT_REPAIR_HOLD ?= 1
 export CTS_SOURCE
 export CTS_INPUT ?= $(CTS_SOURCE)
 
@@ -187,7 +192,7 @@ cts: $(BUILD_DIR)/5_cts.odb
 
 ROUTE_INPUTS := flow/load.tcl flow/corners.tcl flow/reports.tcl $(SDC_FILE)
 ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_ROUTING_LAYER LAYER_ADJUSTMENTS \
-                  SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_BUFFER_PERCENT GRT_REPAIR GRT_REPAIR_PASSES GRT_CONGESTION_ITERATIONS DONT_USE_CELLS
+                  SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_BUFFER_PERCENT GRT_REPAIR GRT_REPAIR_HOLD GRT_REPAIR_PASSES GRT_CONGESTION_ITERATIONS DONT_USE_CELLS
 
 $(BUILD_DIR)/hash/grt: $(BUILD_DIR)/5_cts.odb flow/global_route.tcl flow/guides.tcl $(ROUTE_INPUTS) FORCE
 	$(call update_hash,$(ROUTE_SETTINGS))
@@ -202,7 +207,7 @@ $(BUILD_DIR)/hash/route: $(BUILD_DIR)/6_1_grt.odb flow/detail_route.tcl flow/gui
 	$(call update_hash,MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAIL_ROUTE_ITERATIONS)
 
 $(BUILD_DIR)/6_2_route.odb: $(BUILD_DIR)/hash/route
-	$(call run_logged,$(OPENROAD_TCL) flow/detail_route.tcl,6_2_route)
+	$(call run_logged,$(OPENROAD_ROUTE) flow/detail_route.tcl,6_2_route)
 	@tail -2 $(BUILD_DIR)/reports/6_2_route_summary.rpt
 
 route: $(BUILD_DIR)/6_2_route.odb
@@ -215,7 +220,7 @@ $(BUILD_DIR)/hash/eco: $(BUILD_DIR)/6_2_route.odb flow/eco.tcl flow/guides.tcl $
 	$(call update_hash,$(ROUTE_SETTINGS) DETAIL_ROUTE_ITERATIONS)
 
 $(BUILD_DIR)/6_3_eco.odb: $(BUILD_DIR)/hash/eco
-	$(call run_logged,$(OPENROAD_TCL) flow/eco.tcl,6_3_eco)
+	$(call run_logged,$(OPENROAD_ROUTE) flow/eco.tcl,6_3_eco)
 	@cat $(BUILD_DIR)/reports/6_3_eco_summary.rpt
 
 eco: $(BUILD_DIR)/6_3_eco.odb

@@ -16,6 +16,11 @@ EXTRA_GDS            := $(SLICE_BUILD)/6_final.gds
 # the engine runs on five.
 override FLOW_THREADS := 5
 
+# The detailed route is most of the engine's run time (2 h 15 min on five
+# threads in run T19) and repeats exactly at its own count, so it runs on
+# ten.
+override ROUTE_THREADS := 10
+
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
@@ -144,10 +149,14 @@ export SETUP_MARGIN_PS         := 10
 export HOLD_MARGIN_PS          := 15
 export HOLD_BUFFER_PERCENT     := 20
 
-# Repair waits for the routed database, as in the slice. On the engine's
-# global-route wires, repair_design alone ran over 15 minutes on one thread
-# (run T19), where the whole global route takes about eight.
-export GRT_REPAIR         := 0
+# Slew and setup are repaired on the global route's wires, because the
+# routed engine of T19 kept 1,980 slew misses and a full ECO route costs
+# as long as the first. repair_design takes about 25 minutes here on one
+# thread (run T23). Hold waits for the routed wires: on the global route's
+# clock estimate 2,037 endpoints missed hold, and their repair had not
+# ended after 30 minutes.
+export GRT_REPAIR         := 1
+export GRT_REPAIR_HOLD    := 0
 
 # ---------------------------------------------------------------------------
 # Routing and fill

@@ -492,6 +492,12 @@ detailed route several times slower. The band's local trees also take the
 default rule. The H-tree keeps its own rule through routing, because its
 route guides and rule are applied again after global routing.
 
+A band leaf whose registers lie on both sides of a master or the keep-out,
+or spread over more than the 40 um cluster diameter, is cut into runs along
+x. Each run is driven by a copy of the leaf buffer, fed from the leaf's own
+input net and placed among the run's registers, so that no leaf wire
+crosses a master and every register keeps its level in the tree.
+
 9.4 Budgets
 -----------
 
@@ -708,7 +714,7 @@ over the level-1 row on M5.
 10.6 Open points
 ----------------
 
-Two points remain open after the first engine placement and global route:
+Three points remain open after the engine's placement and global route:
 
 - The band's masters stand inside each slice's bounding box. The top's
   cells are kept out of every box and its placement is legal against the
@@ -716,7 +722,13 @@ Two points remain open after the first engine placement and global route:
   has not yet run.
 - The west bank of each master level-1 pair depends on the top's M5 and M6
   over the masters for pin escape, and the engine's global route still
-  overflows over the pairs and beside the keep-out (runs T14 to T19).
+  overflows over the pairs and beside the keep-out (runs T14 to T26).
+- The band's cells can stand only in the strip less the three master
+  stacks and the keep-out, about 7,090 um2 for 3,340 um2 of cells, because
+  the pocket above ``u_slice1`` lies inside the slice's bounding box. East
+  and west traffic passes three narrow places: M6 over each master pair
+  and the keep-out's two 6 um side windows. Relieving one of them moved
+  the overflow to another (runs T21 to T22).
 
 11 Power
 ========

@@ -71,6 +71,20 @@ typical-only, are estimates.
         (stopped at the top)
    T19  top, detailed route      e00cc44+  -490.6    -          -179.5     5,291     1,916   3,397.4
         (10 rounds)
+   T21  top, global route        4f14005+  -609.7    -          -143.6     33,057    -       56.1% band
+   T21b top, global route        4f14005+  -749.5    -          -208.6     37,842    -       56.5% band
+   T21c top, placement           4f14005+  -813.0    -32,972.5  +57.6      stopped   -       57.2% band
+   T22  top, global route        4f14005+  -624.0    -          -246.9     8,844     -       55.8% band
+   T24  top, trees and global    4f14005+  -751.6    -          -205.6     5,193     -       -
+        route
+   T24b top, trees and global    20d5c6c   -487.0    -          -217.1     5,469     -       -
+        route
+   T23  top, repair on global    4f14005+  -422.3    -          -          stopped   -       -
+        route (stopped)
+   T26  top, repair on global    eeb0210   -344.0    -          -233.5     8,592     9,705   -
+        route (route stopped)
+   P16  slice, trees and ECO     eeb0210+  -134.7    -          -35.4      51        36      -
+        (ECO route stopped)
    ===  =======================  ========  ========  =========  =========  ========  ======  =================
 
 The records are :doc:`p1_slice_place`, :doc:`p2_slice_congestion`,
@@ -114,3 +128,14 @@ is :doc:`m1_make_signoff`. T19 gives sign-off's slack of the routed
 engine, filled from its detailed route where the flow would first run the
 ECO stage, with the views of P14 (hold at its worst corner, TT), its deck's
 markers and the band's cell area; its record is :doc:`t13_top_band`.
+T21 to T24b give the first global route's slack after the trees, before
+any repair (hold at FF), and T21c placed slack on ideal clocks. T23 gives
+the setup repair's last figure on the global route, with scan enable
+free, and T26 the global route's report after its repair (hold at FF)
+and its router's markers after ten of eleven rounds.
+Their record is :doc:`t21_top_vector`: the vector holds of T21 to T21c
+and the lowered stacks of T22 were not committed, the leaf copies of T24b
+were. P16 gives the detailed route's slack before its ECO stage on
+extracted wires (hold at SS) and the router's markers there; its ECO route
+was stopped, and its record is :doc:`p16_slice_stages`. Its changes were
+not committed.

@@ -17,8 +17,7 @@ EXTRA_GDS            := $(SLICE_BUILD)/6_final.gds
 override FLOW_THREADS := 5
 
 # The detailed route is most of the engine's run time (2 h 15 min on five
-# threads in run T19) and repeats exactly at its own count, so it runs on
-# ten.
+# threads in run T19). It is pinned to a count of its own, ten.
 override ROUTE_THREADS := 10
 
 # ---------------------------------------------------------------------------

@@ -21,23 +21,34 @@ figures (run M1). Its data slew, clock skew at the ports, one clock pin's
 slew, the shorts of its route at the SRAMs' pins (46 shorts, 3 of them
 found by LVS) and 4 DRC markers (bends) are open; a repair stage after the
 ECO halved the slew misses but lost setup and hold, and was not kept (run
-P15).
+P15). Moving late word gates up the tree and splitting slow gated leaves in
+the tree stage brought every register clock pin under 55 ps on the routed
+slice, but that run's ECO route did not end in time and it has no sign-off
+(run P16).
 
 The engine (run T19) is routed on a cleaner but still congested global
 route. With the east master SRAM of each level-1 pair turned to face the
 gap between slices, the global route after the trees leaves 5,291
-overflow (run T14) where it left 17,182 (run T12), and ten rounds of detailed route
-end at 4,823 markers (26,853 after two rounds in run T12), most of them
-over the east master pair. Its sign-off gives -490.6 ps of setup and
--179.5 ps of hold on band paths with no repair on the routed wires, and
-the liveness master's gated clocks reach 478 ps of slew. The band's
-placement is unstable under small changes (runs T13 to T20), so the
-engine's stages run on a fixed five threads. Sign-off's LVS of the engine
-does not fit this machine's memory, and its macro check reads the band
-SRAMs in the slices' notches as overlaps, because the kit has no overlap
-layer to describe a notched partition; `scripts/check_floorplan.py` checks
-the macros against each slice's solid area instead. The engine's static
-drop figure is set by the node at which the analysis lumps each slice's
+overflow (run T14) where it left 17,182 (run T12), and ten rounds of
+detailed route end at 4,823 markers, most of them over the east master
+pair. Its sign-off gives -490.6 ps of setup and -179.5 ps of hold with no
+repair on the routed wires, and the liveness master's gated clocks reach
+478 ps of slew. The band's placement is unstable under small changes
+(runs T13 to T22), so the engine's stages run on a fixed five threads and
+its detailed route on ten. Its cells can stand only in the strip less the
+master stacks and the keep-out, and its traffic passes three narrow
+places, M6 over each master pair and the keep-out's side windows (runs T21
+and T22). Band leaf trees are now cut at every master and the keep-out
+(run T24b), and the global-route stage repairs slew and setup before the
+detailed route. That repair fixed 554 slew misses and took the global
+route's setup from -501.6 to -344.0 ps, but raised its overflow to 8,592,
+and its detailed route was stopped in the last of eleven rounds, at
+9,705 markers after ten (run T26), twice T19's. Sign-off's LVS of the engine does
+not fit this machine's memory, and its macro check reads the band SRAMs
+in the slices' notches as overlaps, because the kit has no overlap layer
+to describe a notched partition; `scripts/check_floorplan.py` checks the
+macros against each slice's solid area instead. The engine's static drop
+figure is set by the node at which the analysis lumps each slice's
 current (record of T9's drop). Every open item is in `signoff/pending`.
 
 The RTL is frozen as it stands since commit 07d0ea3. The engine's

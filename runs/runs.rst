@@ -81,9 +81,9 @@ typical-only, are estimates.
         route
    T23  top, repair on global    4f14005+  -422.3    -          -          stopped   -       -
         route (stopped)
-   T26  top, repair on global    eeb0210   -344.0    -          -233.5     8,592     9,705   -
+   T26  top, repair on global    695c068   -344.0    -          -233.5     8,592     9,705   -
         route (route stopped)
-   P16  slice, trees and ECO     eeb0210+  -134.7    -          -35.4      51        36      -
+   P16  slice, trees and ECO     695c068+  -134.7    -          -35.4      51        36      -
         (ECO route stopped)
    ===  =======================  ========  ========  =========  =========  ========  ======  =================
 

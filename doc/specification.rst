@@ -671,7 +671,9 @@ The built strip is sized from the netlist's cell area, times the growth of
 -----------
 
 The slices stand 3 um apart, 1.5 um from the east and west edges and 3 um
-above the engine's south edge. The strip below them holds the port buffers.
+above the engine's south edge. The strip below them holds the port buffers,
+one for every input and output, the request inputs included, whose only
+loads are slice pins (their buffers were missing up to run T26).
 With these gaps the slice centres fall at one, three, five and seven eighths
 of the width, where the tree's leaves are. The regions are listed below.
 

@@ -10,7 +10,7 @@ copy of the tables; the top holds the register port, the update
 sequencer, the liveness master, the master copies and the broadcast bus.
 The target is ASAP7 at 1.0 GHz, about 110,000 placed cells and 40 SRAMs.
 
-![Routed engine, run T19](runs/images/top_route_t19.png)
+![Routed engine, run T26](runs/images/top_route_t26.png)
 
 The design is **not signed off**. Both levels are routed to GDS. The
 slice (run P14) meets setup and hold at every corner (+21.2 ps, +5.9 ps)
@@ -22,38 +22,46 @@ slew, the shorts of its route at the SRAMs' pins (46 shorts, 3 of them
 found by LVS) and 4 DRC markers (bends) are open; a repair stage after the
 ECO halved the slew misses but lost setup and hold, and was not kept (run
 P15). Moving late word gates up the tree and splitting slow gated leaves in
-the tree stage brought every register clock pin under 55 ps on the routed
-slice, but that run's ECO route did not end in time and it has no sign-off
-(run P16).
+the tree stage met the clock-pin slew and brought the port skew to
+55.0 ps, but cost 164 hold buffers in the tree and more in the ECO stage,
+whose route then ended at 282 markers, 12 LVS shorts and -68.3 ps of
+setup; it was not kept (runs P16 and P17).
 
-The engine (run T19) is routed on a cleaner but still congested global
-route. With the east master SRAM of each level-1 pair turned to face the
-gap between slices, the global route after the trees leaves 5,291
-overflow (run T14) where it left 17,182 (run T12), and ten rounds of
-detailed route end at 4,823 markers, most of them over the east master
-pair. Its sign-off gives -490.6 ps of setup and -179.5 ps of hold with no
-repair on the routed wires, and the liveness master's gated clocks reach
-478 ps of slew. The band's placement is unstable under small changes
-(runs T13 to T22), so the engine's stages run on a fixed five threads and
-its detailed route on ten. Its cells can stand only in the strip less the
-master stacks and the keep-out, and its traffic passes three narrow
-places, M6 over each master pair and the keep-out's side windows (runs T21
-and T22). Band leaf trees are now cut at every master and the keep-out
-(run T24b), and the global-route stage repairs slew and setup before the
-detailed route. That repair fixed 554 slew misses and took the global
-route's setup from -501.6 to -344.0 ps, but raised its overflow to 8,592,
-and its detailed route was stopped in the last of eleven rounds, at
-9,705 markers after ten (run T26), twice T19's. Sign-off's LVS of the engine does
-not fit this machine's memory, and its macro check reads the band SRAMs
-in the slices' notches as overlaps, because the kit has no overlap layer
-to describe a notched partition; `scripts/check_floorplan.py` checks the
-macros against each slice's solid area instead. The engine's static drop
-figure is set by the node at which the analysis lumps each slice's
-current (record of T9's drop). Every open item is in `signoff/pending`.
+The engine (run T26) is routed on a congested global route. Band leaf
+trees are cut at every master and the keep-out (run T24b), and the
+global-route stage repairs slew and setup before the detailed route. On
+the routed engine that repair about halved the setup misses and the slew
+misses of run T19 (-416.0 ps against -490.6 ps of setup, 1,083 against 1,980
+slew pins at SS), but its buffers doubled the router's markers (9,050
+after eleven rounds, 4,823 in T19), and the clock grew later and wider,
+so hold is -212.8 ps and the H-tree taps spread by 9.6 ps. The ECO stage
+has not been run on the engine: its repair and second full route do not
+fit a session after the first route (3 h on ten threads). The worst setup
+path is the error collector's take path; holding its registers over their
+slices met setup at placement but raised the overflow (run T27b), and
+stitching the band's chains by clock branch cut the shift paths between
+branches from 1,600 to 119 but also cost setup and overflow on the global
+route (run T28). Neither was kept. The band's placement is unstable under
+small changes (runs T13 to T28), so the engine's stages run on a fixed
+five threads and its detailed route on ten. Its cells can stand only in
+the strip less the master stacks and the keep-out, and its traffic passes
+three narrow places, M6 over each master pair and the keep-out's side
+windows (runs T21 and T22). The 156 request inputs met the slices' pins
+with no port buffer (sign-off's `port_buffers` item in T19 and T26); the
+placement now buffers them, which has been run only as far as placement
+(run T29). Sign-off's LVS of the engine does not fit this machine: with
+40 GB of swap behind it, it reached 70.6 GB and was stopped. Its macro
+check reads the band SRAMs in the slices' notches as overlaps, because
+the kit has no overlap layer to describe a notched partition;
+`scripts/check_floorplan.py` checks the macros against each slice's solid
+area instead. The engine's static drop figure is set by the node at which
+the analysis lumps each slice's current (record of T9's drop). Every open
+item is in `signoff/pending`.
 
 The RTL is frozen as it stands since commit 07d0ea3. The engine's
-congestion was met in its floorplan, and no report calls for an RTL
-change. A later RTL change needs a reason from a report, a review or a
+congestion was met in its floorplan. The error collector's take path now
+leads the engine's setup (run T26); its placement was tried first (runs
+T27 and T27b), and no RTL change has been made for it. A later RTL change needs a reason from a report, a review or a
 failing test, given in its commit and in `runs/`.
 
 ## Targets
@@ -65,15 +73,15 @@ them (records in `runs/`).
 |------------------------------------------|--------------------|---------------------|-----|
 | Sustained lookup rate, one engine        | 3.99 per ns or more | 4.0 per ns          | bench test=workload (signoff bench) |
 | Latency, request to result               | 14 cycles, fixed   | checked on every result | bench, every run |
-| Setup and hold, flat, SS and FF          | met                | flat: -490.6 ps setup (SS, liveness master update paths, no repair on routed wires), -178.6 ps hold (FF, liveness master scan paths); slice alone +21.2 ps setup, +5.9 ps hold | T19 with P14, P14 |
-| H-tree tap arrivals                      | within 10 ps       | 3.1 ps at SS, 2.7 ps at FF, flat, extracted | T19 with P14 |
-| Insertion delay                          | 595 ps or less     | 656.4 ps at SS, a liveness master register, flat | T19 with P14 |
-| Skew across the hierarchy                | 100 ps or less     | 315.6 ps at SS, 224.2 ps at FF, flat, SRAMs included | T19 with P14 |
-| Hold buffers                             | under 8% of cell area | slice 4.46%, engine 0.36% | P14, T19 |
-| SLVT cells                               | 25% or less        | 0% at both levels   | P14, T19 |
-| Static IR drop per rail                  | 3% (0.5% slice, 2.5% top) | slice 0.27% VDD, 0.28% VSS; engine 6.27% VDD, 7.51% VSS at the node that the analysis gives each slice's supply (2.42% VSS with the slices' current entering along their straps, a diagnostic run) | P14, T19, record of T9's drop |
+| Setup and hold, flat, SS and FF          | met                | flat: -416.0 ps setup (SS, error collector take path, no repair on routed wires), -212.8 ps hold (SS; -211.5 ps at FF, liveness master scan paths); slice alone +21.2 ps setup, +5.9 ps hold | T26 with P14, P14 |
+| H-tree tap arrivals                      | within 10 ps       | 9.6 ps at SS, 8.7 ps at FF, flat, extracted | T26 with P14 |
+| Insertion delay                          | 595 ps or less     | 738.1 ps at SS, a liveness master register, flat | T26 with P14 |
+| Skew across the hierarchy                | 100 ps or less     | 386.6 ps at SS, 283.7 ps at FF, flat, SRAMs included | T26 with P14 |
+| Hold buffers                             | under 8% of cell area | slice 4.46%, engine 0.27% | P14, T26 |
+| SLVT cells                               | 25% or less        | 0% at both levels   | P14, T26 |
+| Static IR drop per rail                  | 3% (0.5% slice, 2.5% top) | slice 0.27% VDD, 0.28% VSS; engine 6.27% VDD, 7.51% VSS at the node that the analysis gives each slice's supply (2.42% VSS with the slices' current entering along their straps, a diagnostic run) | P14, T26, record of T9's drop |
 | Slice utilization                        | 52%                | 51.0% (routed)      | P14 |
-| Band utilization                         | 55%                | 56.4% (routed)      | T19 |
+| Band utilization                         | 55%                | 58.0% (routed)      | T26 |
 
 ## Using the repository
 

@@ -81,10 +81,16 @@ typical-only, are estimates.
         route
    T23  top, repair on global    4f14005+  -422.3    -          -          stopped   -       -
         route (stopped)
-   T26  top, repair on global    695c068   -344.0    -          -233.5     8,592     9,705   -
-        route (route stopped)
+   T26  top, repair on global    695c068   -416.0    -          -212.8     8,592     2,900   3,702.9
+        route, detailed route
+        (11 rounds)
    P16  slice, trees and ECO     695c068+  -134.7    -          -35.4      51        36      -
         (ECO route stopped)
+   T27  top, placement           9cc0c79+  -481.2    -5,140.9   +50.1      stopped   -       55.7% band
+        (stopped)
+   T27b top, global route        9cc0c79+  -400.4    -109,249   -182.2     10,306    -       55.4% band
+   P17  slice, ECO and sign-off  9cc0c79+  -68.3     -          +0.8       -         282     2,355.7
+   T28  top, global route        9cc0c79+  -449.4    -233,214   -232.9     9,253     -       -
    ===  =======================  ========  ========  =========  =========  ========  ======  =================
 
 The records are :doc:`p1_slice_place`, :doc:`p2_slice_congestion`,
@@ -131,11 +137,20 @@ markers and the band's cell area; its record is :doc:`t13_top_band`.
 T21 to T24b give the first global route's slack after the trees, before
 any repair (hold at FF), and T21c placed slack on ideal clocks. T23 gives
 the setup repair's last figure on the global route, with scan enable
-free, and T26 the global route's report after its repair (hold at FF)
-and its router's markers after ten of eleven rounds.
+free. T26 gives sign-off's slack of the routed engine, filled from its
+eleven-round detailed route with no ECO stage, with the views of P14 (hold
+at its worst corner, SS), its deck's markers and its cell area; its
+global route's report after the repair gave -344.0 ps of setup and
+-233.5 ps of hold at FF, and its router left 9,050 markers. Its record is
+:doc:`t26_top_routed`.
 Their record is :doc:`t21_top_vector`: the vector holds of T21 to T21c
 and the lowered stacks of T22 were not committed, the leaf copies of T24b
 were. P16 gives the detailed route's slack before its ECO stage on
 extracted wires (hold at SS) and the router's markers there; its ECO route
 was stopped, and its record is :doc:`p16_slice_stages`. Its changes were
-not committed.
+not committed. T27 gives placed slack on ideal clocks, T27b and T28 the
+global route's report after its repair (hold at FF). Their records are
+:doc:`t27_top_collector` and :doc:`t28_top_stitch`; neither change was
+committed. P17 gives sign-off's slack (hold at its worst corner), the
+ECO route's markers and the cell area; its record is
+:doc:`p17_slice_tree`, and its tree change was not committed.

@@ -24,31 +24,6 @@ set block [ord::get_db_block]
 # ---------------------------------------------------------------------------
 
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
-
-# buffer_ports leaves an input whose only loads are slice pins, so the 156
-# request inputs met the slices with no buffer between (sign-off's
-# port_buffers item, runs T19 and T26). Each gets a port buffer here. The
-# scan inputs are left to the stitch, which gives them their buffers.
-set slice_inputs 0
-foreach term [$block getBTerms] {
-    set net [$term getNet]
-    if {$net eq "NULL" || [$term getIoType] ne "INPUT" || [$term getSigType] in {POWER GROUND}
-        || [string match scan_in* [$term getName]] || [llength [$net getITerms]] == 0} {
-        continue
-    }
-    set only_slices 1
-    foreach iterm [$net getITerms] {
-        if {![[[$iterm getInst] getMaster] isBlock]} {
-            set only_slices 0
-        }
-    }
-    if {$only_slices} {
-        insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [$net getName]] \
-            -buffer_name slice_input -net_name slice_input
-        incr slice_inputs
-    }
-}
-utl::info FLW 107 "$slice_inputs inputs that drive only slice pins given a port buffer"
 place_port_buffers
 
 # ---------------------------------------------------------------------------
@@ -305,6 +280,40 @@ repair_timing -setup -skip_pin_swap
 detailed_placement
 optimize_mirroring
 detailed_placement
+
+# buffer_ports leaves an input whose only loads are slice pins, so the 156
+# request inputs met the slices with no buffer between (sign-off's
+# port_buffers item, runs T19 and T26). Each gets a port buffer once the
+# band is placed, fixed under its pin in the port strip, which holds port
+# buffers alone. Inserted before the global placement, they changed the
+# band's placement and took the global route's overflow from 5,469 to
+# 13,146 (run T29 against T31). The scan inputs are left to the stitch,
+# which gives them their buffers.
+set slice_inputs {}
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$term getIoType] ne "INPUT" || [$term getSigType] in {POWER GROUND}
+        || [string match scan_in* [$term getName]] || [llength [$net getITerms]] == 0} {
+        continue
+    }
+    set only_slices 1
+    foreach iterm [$net getITerms] {
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+            set only_slices 0
+        }
+    }
+    if {$only_slices} {
+        insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [$net getName]] \
+            -buffer_name slice_input -net_name slice_input
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] eq $::env(PORT_BUFFER)} {
+                lappend slice_inputs [$iterm getInst]
+            }
+        }
+    }
+}
+place_port_buffers $slice_inputs
+utl::info FLW 107 "[llength $slice_inputs] inputs that drive only slice pins given a port buffer"
 global_connect
 
 # ---------------------------------------------------------------------------

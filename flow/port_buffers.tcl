@@ -7,7 +7,8 @@
 # buffer is therefore fixed in the first free row straight below (or above)
 # its pin, which for a pin over an SRAM is the first row past the macro.
 
-proc place_port_buffers {} {
+# With a list of buffers, only those are placed; the others stay.
+proc place_port_buffers {{only {}}} {
     set block [ord::get_db_block]
     set die [$block getDieArea]
     set middle [expr {([$die yMin] + [$die yMax]) / 2}]
@@ -43,6 +44,9 @@ proc place_port_buffers {} {
             continue
         }
         set buffer [lindex $buffers 0]
+        if {[llength $only] > 0 && [lsearch -exact $only $buffer] < 0} {
+            continue
+        }
         set width [[$buffer getMaster] getWidth]
         set pin [[lindex [$term getBPins] 0] getBBox]
         set x [expr {([$pin xMin] + [$pin xMax]) / 2}]

@@ -91,6 +91,12 @@ typical-only, are estimates.
    T27b top, global route        9cc0c79+  -400.4    -109,249   -182.2     10,306    -       55.4% band
    P17  slice, ECO and sign-off  9cc0c79+  -68.3     -          +0.8       -         282     2,355.7
    T28  top, global route        9cc0c79+  -449.4    -233,214   -232.9     9,253     -       -
+   T29  top, global route        a1c27e6   -638.5    -103,637   -206.0     24,266    -       -
+   T30  top, placement           a1c27e6+  -200.3    -3,711.7   +57.2      stopped   -       55.7% band
+        (six threads)
+   T31  top, global route        9cc0c79   -487.0    -          -217.1     5,469     -       55.3% band
+        (stopped in repair)
+   T32  top, global route        a1c27e6+  -489.2    -          -194.6     5,210     -       55.3% band
    ===  =======================  ========  ========  =========  =========  ========  ======  =================
 
 The records are :doc:`p1_slice_place`, :doc:`p2_slice_congestion`,
@@ -153,4 +159,9 @@ global route's report after its repair (hold at FF). Their records are
 :doc:`t27_top_collector` and :doc:`t28_top_stitch`; neither change was
 committed. P17 gives sign-off's slack (hold at its worst corner), the
 ECO route's markers and the cell area; its record is
-:doc:`p17_slice_tree`, and its tree change was not committed.
+:doc:`p17_slice_tree`, and its tree change was not committed. T29 gives the
+global route's report after its repair (hold at FF), T30 placed slack on
+ideal clocks, and T31 and T32 the first global route's slack after the
+trees, before any repair (hold at FF). Their record is
+:doc:`t29_top_port_buffers`; T32's placement script was committed after
+it.

@@ -10,10 +10,11 @@ export SLICE_BUILD   := build/nhe_slice
 export EXTRA_LEFS    := $(SLICE_BUILD)/nhe_slice.lef
 EXTRA_GDS            := $(SLICE_BUILD)/6_final.gds
 
-# Runs repeat exactly only at one thread count, and the band's congestion
-# swings with small changes to its placement (runs T13 to T18). The
-# engine's runs from T14 on were made on five threads, so every stage of
-# the engine runs on five.
+# The band's congestion swings with small changes to its placement (runs
+# T13 to T18), so the engine's stages are pinned to one thread count. Runs
+# T13 to T24b were made on six threads; on five, run T31 repeated T14's
+# placement and T24b's global route exactly, and T30 gave T29's placement
+# on six as on five. Every stage of the engine runs on five.
 override FLOW_THREADS := 5
 
 # The detailed route is most of the engine's run time (2 h 15 min on five

@@ -48,8 +48,9 @@ the strip less the master stacks and the keep-out, and its traffic passes
 three narrow places, M6 over each master pair and the keep-out's side
 windows (runs T21 and T22). The 156 request inputs met the slices' pins
 with no port buffer (sign-off's `port_buffers` item in T19 and T26); the
-placement now buffers them, which has been run only as far as placement
-(run T29). Sign-off's LVS of the engine does not fit this machine: with
+placement now buffers them once the band is placed, which leaves the
+band's placement as it was and has been run as far as the global route
+(run T32), not yet routed. Sign-off's LVS of the engine does not fit this machine: with
 40 GB of swap behind it, it reached 70.6 GB and was stopped. Its macro
 check reads the band SRAMs in the slices' notches as overlaps, because
 the kit has no overlap layer to describe a notched partition;

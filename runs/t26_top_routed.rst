@@ -95,6 +95,25 @@ Findings
   (sign-off's ``port_buffers`` item, failed in T19 too): ``buffer_ports``
   passes over an input whose only loads are a hardened block's pins.
 
+ECO repair without its route
+----------------------------
+
+The ECO stage's repair alone (``flow/eco.tcl`` up to its legalization,
+run by hand and not committed) was run on T26's routed database with its
+extraction. It took about three minutes, against about three hours for
+the second full route that the stage then runs::
+
+   [INFO FLW-0050] eco: worst setup -416.0 ps, worst hold -207.2 ps on extracted wires
+   [INFO RSZ-0094] Found 2782 endpoints with setup violations.
+   [INFO RSZ-0046] Found 1948 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 4489 hold buffers.
+   [INFO FLW-0051] eco: 4952 cells added, worst setup -275.5 ps, worst hold -30.4 ps after repair
+
+The 4,489 hold buffers come to about 327 um2, near the limit of 8% of the
+engine's cell area, so the liveness words' hold must be met by their clock
+rather than by buffers, and the engine's ECO needs a route that keeps the
+untouched nets' wires to fit a session.
+
 T26 replaces T19 as the engine's figure of record, since it is what the
 committed flow builds. It is not better in every figure: hold, the clock
 and the route are worse, setup and slew better.

@@ -498,6 +498,13 @@ x. Each run is driven by a copy of the leaf buffer, fed from the leaf's own
 input net and placed among the run's registers, so that no leaf wire
 crosses a master and every register keeps its level in the tree.
 
+A band clock gate is cut the same way before the trees are built. The
+placer lays the liveness master's vector out along its read multiplexers,
+so each word's registers spread over up to 190 um of the strip. Every
+further run of a gate's registers gets a copy of the gate, which takes the
+same clock, enable and test enable and stands among the run, so each run
+has a short tree of its own below an identical gated clock.
+
 9.4 Budgets
 -----------
 

@@ -48,6 +48,99 @@ proc legalize {{command detailed_placement}} {
 }
 
 # ---------------------------------------------------------------------------
+# Gate copies
+# ---------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set obstacles {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] ne $::env(SLICE_MASTER)} {
+        set box [$inst getBBox]
+        lappend obstacles [list [$box xMin] [$box xMax]]
+    }
+}
+set keepout_size [expr {round($::env(KEEPOUT_UM) * $dbu)}]
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box getDX] == $keepout_size && [$box getDY] == $keepout_size} {
+        lappend obstacles [list [$box xMin] [$box xMax]]
+    }
+}
+
+proc obstacle_between {low high} {
+    foreach span $::obstacles {
+        if {[lindex $span 0] >= $low && [lindex $span 1] <= $high} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set diameter [expr {round($::env(CTS_CLUSTER_UM) * $dbu)}]
+
+# The placer spreads a gate's registers along the strip among their data
+# logic. The liveness master's words lay over up to 190 um and across the
+# east master pair, and the trees below their gates reached 487 ps of clock
+# slew and 729 ps of insertion after routing (run T26). Each gate whose
+# registers span an obstacle or more than the cluster diameter is copied
+# for every further run of its registers along x. A copy takes the gate's
+# clock, enable and test enable, so its registers see the same gated clock.
+set gate_copies 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match $::env(CLOCK_GATE_PATTERN) [$master getName]]} {
+        continue
+    }
+    set output [$inst findITerm $::env(CLOCK_GATE_OUTPUT)]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    set runs {}
+    set run {}
+    foreach load [lsort -integer -index 0 $loads] {
+        if {[llength $run] > 0 && ([lindex $load 0] - [lindex $run 0 0] > $diameter
+            || [obstacle_between [lindex $run end 0] [lindex $load 0]])} {
+            lappend runs $run
+            set run {}
+        }
+        lappend run $load
+    }
+    lappend runs $run
+    foreach run [lrange $runs 1 end] {
+        incr gate_copies
+        set copy [odb::dbInst_create $block $master gate_copy_$gate_copies]
+        set copy_net [odb::dbNet_create $block gate_copy_net_$gate_copies]
+        $copy_net setSigType CLOCK
+        foreach iterm [$inst getITerms] {
+            set pin [$copy findITerm [[$iterm getMTerm] getName]]
+            if {$iterm eq $output} {
+                $pin connect $copy_net
+            } elseif {[$iterm getNet] ne "NULL"} {
+                $pin connect [$iterm getNet]
+            }
+        }
+        foreach load $run {
+            set iterm [lindex $load 2]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setLocation [lindex $run 0 0] [lindex $run 0 1]
+        $copy setPlacementStatus PLACED
+    }
+}
+utl::info FLW 110 "cts: $gate_copies clock gate copies for further runs of their registers"
+
+# ---------------------------------------------------------------------------
 # H-tree
 # ---------------------------------------------------------------------------
 
@@ -134,32 +227,6 @@ foreach net [$block getNets] {
 # T19). Each leaf net whose registers span an obstacle or more than the
 # cluster diameter is split into runs along x, cut at every obstacle, with
 # a driver of its own among each run's registers.
-set obstacles {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] && [$master getName] ne $::env(SLICE_MASTER)} {
-        set box [$inst getBBox]
-        lappend obstacles [list [$box xMin] [$box xMax]]
-    }
-}
-set keepout_size [expr {round($::env(KEEPOUT_UM) * $dbu)}]
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {[$box getDX] == $keepout_size && [$box getDY] == $keepout_size} {
-        lappend obstacles [list [$box xMin] [$box xMax]]
-    }
-}
-
-proc obstacle_between {low high} {
-    foreach span $::obstacles {
-        if {[lindex $span 0] >= $low && [lindex $span 1] <= $high} {
-            return 1
-        }
-    }
-    return 0
-}
-
-set diameter [expr {round($::env(CTS_CLUSTER_UM) * $dbu)}]
 set leaf_splits 0
 set clone_count 0
 foreach net [$block getNets] {

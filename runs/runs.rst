@@ -97,6 +97,10 @@ typical-only, are estimates.
    T31  top, global route        9cc0c79   -487.0    -          -217.1     5,469     -       55.3% band
         (stopped in repair)
    T32  top, global route        a1c27e6+  -489.2    -          -194.6     5,210     -       55.3% band
+   T33  top, global route        fd8fbf5+  -968.7    -          -234.0     9,778     -       56.1% band
+   T33b top, placement           fd8fbf5+  -113.9    -27,925.7  -          stopped   -       58.8% band
+   T33c top, placement           fd8fbf5+  -403.3    -115,925   -          stopped   -       60.8% band
+   T34  top, global route        fd8fbf5+  -351.2    -54,941.4  -188.9     7,197     -       55.3% band
    ===  =======================  ========  ========  =========  =========  ========  ======  =================
 
 The records are :doc:`p1_slice_place`, :doc:`p2_slice_congestion`,
@@ -165,3 +169,8 @@ ideal clocks, and T31 and T32 the first global route's slack after the
 trees, before any repair (hold at FF). Their record is
 :doc:`t29_top_port_buffers`; T32's placement script was committed after
 it.
+T33 gives the first global route's slack after the trees, before any
+repair (hold at FF), and T33b and T33c placed slack on ideal clocks. Their
+record is :doc:`t33_top_words`, and none of their changes was committed.
+T34 gives the global route's report after its repair (hold at FF); its
+record is :doc:`t34_top_gate_copies`.

@@ -16,6 +16,10 @@ file mkdir $report_dir
 
 set moved [lower_guides]
 utl::info FLW 35 "route: $moved guides moved down to $::env(MAX_ROUTING_LAYER)"
+# A level may change the global router's guides with a script of its own.
+if {[info exists ::env(ROUTE_GUIDE_SCRIPT)] && $::env(ROUTE_GUIDE_SCRIPT) ne ""} {
+    source $::env(ROUTE_GUIDE_SCRIPT)
+}
 if {[file exists $::env(BUILD_DIR)/htree.guide]} {
     lassign [apply_htree_guides $::env(BUILD_DIR)/htree.guide HTREE_3W2S] nets restored
     utl::info FLW 74 "route: $nets H-tree nets on their own guides, rule given back to $restored"

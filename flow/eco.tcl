@@ -122,6 +122,9 @@ if {[file exists $::env(BUILD_DIR)/htree.guide]} {
     lassign [apply_htree_guides $::env(BUILD_DIR)/htree.guide HTREE_3W2S] nets restored
     utl::info FLW 74 "eco: $nets H-tree nets on their own guides, rule given back to $restored"
 }
+if {[info exists ::env(ROUTE_GUIDE_SCRIPT)] && $::env(ROUTE_GUIDE_SCRIPT) ne ""} {
+    source $::env(ROUTE_GUIDE_SCRIPT)
+}
 
 set touched 0
 set removed 0

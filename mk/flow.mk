@@ -203,7 +203,8 @@ $(BUILD_DIR)/6_1_grt.odb: $(BUILD_DIR)/hash/grt
 
 grt: $(BUILD_DIR)/6_1_grt.odb
 
-$(BUILD_DIR)/hash/route: $(BUILD_DIR)/6_1_grt.odb flow/detail_route.tcl flow/guides.tcl flow/load.tcl FORCE
+$(BUILD_DIR)/hash/route: $(BUILD_DIR)/6_1_grt.odb flow/detail_route.tcl flow/guides.tcl flow/load.tcl \
+                          $(ROUTE_GUIDE_SCRIPT) FORCE
 	$(call update_hash,MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAIL_ROUTE_ITERATIONS)
 
 $(BUILD_DIR)/6_2_route.odb: $(BUILD_DIR)/hash/route
@@ -216,7 +217,8 @@ route: $(BUILD_DIR)/6_2_route.odb
 # Timing repair on the routed database
 # ---------------------------------------------------------------------------
 
-$(BUILD_DIR)/hash/eco: $(BUILD_DIR)/6_2_route.odb flow/eco.tcl flow/guides.tcl $(ROUTE_INPUTS) FORCE
+$(BUILD_DIR)/hash/eco: $(BUILD_DIR)/6_2_route.odb flow/eco.tcl flow/guides.tcl $(ROUTE_GUIDE_SCRIPT) \
+                        $(ROUTE_INPUTS) FORCE
 	$(call update_hash,$(ROUTE_SETTINGS) DETAIL_ROUTE_ITERATIONS)
 
 $(BUILD_DIR)/6_3_eco.odb: $(BUILD_DIR)/hash/eco

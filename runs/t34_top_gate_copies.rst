@@ -62,3 +62,15 @@ Against T26's global route after its repair, overflow fell from 8,592 to
 7,197 and hold at FF from -233.5 to -188.9 ps. Worst setup stayed near
 T26's (-351.2 against -344.0 ps), but its TNS doubled (-54,941 against
 -24,258 ps). Where the TNS lies at the global route was not counted.
+
+An ECO route that keeps the untouched nets' wires
+-------------------------------------------------
+
+The flow's ECO stage removes every signal wire after its repair and routes
+again from the guides, which on the engine means a second detailed route
+of about three hours. A version that removes only the wires of the nets
+whose pins the repair changed was tried on T26's routed database. The
+repair was as before (4,952 cells, 8,969 nets changed, the wires of 4,017
+removed), but ``global_route -end_incremental`` then ran for 70 minutes on
+one thread without ending and was stopped, so the detailed route was never
+reached. The ECO stage is unchanged.

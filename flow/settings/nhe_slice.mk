@@ -101,6 +101,13 @@ export GRT_REPAIR         := 0
 # which the detailed router then cleared, so 20 rounds are kept.
 export GRT_CONGESTION_ITERATIONS := 20
 
+# The global router takes M5 over an SRAM as free and puts vertical runs in
+# the gcell column across a bank's pin edge, and some input steps over a
+# bank on M4. The detailed router then turns onto M4 inside the SRAM and
+# shorts to its supply bars (75 of P13's 90 markers), so the guides are
+# moved off the SRAMs' M4 before each detailed route.
+export ROUTE_GUIDE_SCRIPT := flow/sram_guides.tcl
+
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------

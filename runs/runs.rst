@@ -100,7 +100,8 @@ typical-only, are estimates.
    T33  top, global route        fd8fbf5+  -968.7    -          -234.0     9,778     -       56.1% band
    T33b top, placement           fd8fbf5+  -113.9    -27,925.7  -          stopped   -       58.8% band
    T33c top, placement           fd8fbf5+  -403.3    -115,925   -          stopped   -       60.8% band
-   T34  top, global route        26d50ae   -351.2    -54,941.4  -188.9     7,197     -       55.3% band
+   T34  top, sign-off            26d50ae   -430.0    -100,360   -152.7     7,197     2,463   58.0% band
+        (no ECO stage)
    P18  slice, ECO and sign-off  26d50ae+  +20.7     -          +4.5       59        40      2,322
    ===  =======================  ========  ========  =========  =========  ========  ======  =================
 
@@ -173,8 +174,10 @@ it.
 T33 gives the first global route's slack after the trees, before any
 repair (hold at FF), and T33b and T33c placed slack on ideal clocks. Their
 record is :doc:`t33_top_words`, and none of their changes was committed.
-T34 gives the global route's report after its repair (hold at FF); its
-record is :doc:`t34_top_gate_copies`.
+T34 gives sign-off's slack of the routed engine with the views of P14
+(hold at its worst corner, FF), the flat setup TNS, its global route's
+overflow after repair, its deck's markers and the band's routed
+utilization; its record is :doc:`t34_top_gate_copies`.
 P18 gives sign-off's slack (hold at FF) on P13's global route, whose
 overflow it shows, the ECO route's markers and the cell area; its record
 is :doc:`p18_slice_guides`, and its guide script was committed after it.

@@ -10,7 +10,7 @@ copy of the tables; the top holds the register port, the update
 sequencer, the liveness master, the master copies and the broadcast bus.
 The target is ASAP7 at 1.0 GHz, about 110,000 placed cells and 40 SRAMs.
 
-![Routed engine, run T26](runs/images/top_route_t26.png)
+![Routed engine, run T34](runs/images/top_route_t34.png)
 
 The design is **not signed off**. Both levels are routed to GDS. The
 slice (run P14) meets setup and hold at every corner (+21.2 ps, +5.9 ps)
@@ -27,30 +27,33 @@ the tree stage met the clock-pin slew and brought the port skew to
 whose route then ended at 282 markers, 12 LVS shorts and -68.3 ps of
 setup; it was not kept (runs P16 and P17).
 
-The engine (run T26) is routed on a congested global route. Band leaf
-trees are cut at every master and the keep-out (run T24b), and the
-global-route stage repairs slew and setup before the detailed route. On
-the routed engine that repair about halved the setup misses and the slew
-misses of run T19 (-416.0 ps against -490.6 ps of setup, 1,083 against 1,980
-slew pins at SS), but its buffers doubled the router's markers (9,050
-after eleven rounds, 4,823 in T19), and the clock grew later and wider,
-so hold is -212.8 ps and the H-tree taps spread by 9.6 ps. The ECO stage
-has not been run on the engine: its repair and second full route do not
-fit a session after the first route (3 h on ten threads). The worst setup
-path is the error collector's take path; holding its registers over their
-slices met setup at placement but raised the overflow (run T27b), and
-stitching the band's chains by clock branch cut the shift paths between
-branches from 1,600 to 119 but also cost setup and overflow on the global
-route (run T28). Neither was kept. The band's placement is unstable under
-small changes (runs T13 to T28), so the engine's stages run on a fixed
-five threads and its detailed route on ten. Its cells can stand only in
-the strip less the master stacks and the keep-out, and its traffic passes
-three narrow places, M6 over each master pair and the keep-out's side
-windows (runs T21 and T22). The 156 request inputs met the slices' pins
-with no port buffer (sign-off's `port_buffers` item in T19 and T26); the
-placement now buffers them once the band is placed, which leaves the
-band's placement as it was and has been run as far as the global route
-(run T32), not yet routed. Sign-off's LVS of the engine does not fit this machine: with
+The engine (run T34) is routed on a congested global route. Each band
+clock gate is copied for every run of its registers along the strip, so
+that no gated tree crosses a master pair, band leaf trees are cut at every
+master and the keep-out, the request inputs get port buffers once the band
+is placed, and the global-route stage repairs slew and setup before the
+detailed route. Against run T26, the copies met sign-off's port-register
+skew (83.2 ps before), cut the clock pins over the slew limit from 209 to
+14 (worst 378.4 ps at TT, a lockup latch), hold from -212.8 to -152.7 ps
+(FF, at the east master pair's SRAM inputs, whose clock the global route
+puts late) and the router's markers from 9,050 to 7,145. Setup is
+-430 ps at SS, as before on the error collector's take path. The ECO
+stage has not been run on the engine: its repair and second full route do
+not fit a session after the first route (3 h on ten threads), and an ECO
+route that keeps the untouched wires did not end its incremental global
+route in 70 minutes (record of T34). Taking the gates out of the master
+vector in the RTL instead moved the band's placement and raised the
+global route's overflow from 5,210 to 9,778 (run T33), so the RTL is
+unchanged. Holding the error collector's registers over their slices met
+setup at placement but raised the overflow (run T27b), and stitching the
+band's chains by clock branch cost setup and overflow (run T28). The
+band's placement is unstable under small changes (runs T13 to T33), so the
+engine's stages run on a fixed five threads and its detailed route on
+ten. Its cells can stand only in the strip less the master stacks and the
+keep-out, and its traffic passes three narrow places, M6 over each master
+pair and the keep-out's side windows (runs T21 and T22); about half of the
+global route's overflow and 4,560 of the router's markers lie over the
+east master pair. Sign-off's LVS of the engine does not fit this machine: with
 40 GB of swap behind it, it reached 70.6 GB and was stopped. Its macro
 check reads the band SRAMs in the slices' notches as overlaps, because
 the kit has no overlap layer to describe a notched partition;
@@ -61,7 +64,7 @@ item is in `signoff/pending`.
 
 The RTL is frozen as it stands since commit 07d0ea3. The engine's
 congestion was met in its floorplan. The error collector's take path now
-leads the engine's setup (run T26); its placement was tried first (runs
+leads the engine's setup (runs T26 and T34); its placement was tried first (runs
 T27 and T27b), and no RTL change has been made for it. A later RTL change needs a reason from a report, a review or a
 failing test, given in its commit and in `runs/`.
 
@@ -74,15 +77,15 @@ them (records in `runs/`).
 |------------------------------------------|--------------------|---------------------|-----|
 | Sustained lookup rate, one engine        | 3.99 per ns or more | 4.0 per ns          | bench test=workload (signoff bench) |
 | Latency, request to result               | 14 cycles, fixed   | checked on every result | bench, every run |
-| Setup and hold, flat, SS and FF          | met                | flat: -416.0 ps setup (SS, error collector take path, no repair on routed wires), -212.8 ps hold (SS; -211.5 ps at FF, liveness master scan paths); slice alone +21.2 ps setup, +5.9 ps hold | T26 with P14, P14 |
-| H-tree tap arrivals                      | within 10 ps       | 9.6 ps at SS, 8.7 ps at FF, flat, extracted | T26 with P14 |
-| Insertion delay                          | 595 ps or less     | 738.1 ps at SS, a liveness master register, flat | T26 with P14 |
-| Skew across the hierarchy                | 100 ps or less     | 386.6 ps at SS, 283.7 ps at FF, flat, SRAMs included | T26 with P14 |
-| Hold buffers                             | under 8% of cell area | slice 4.46%, engine 0.27% | P14, T26 |
-| SLVT cells                               | 25% or less        | 0% at both levels   | P14, T26 |
-| Static IR drop per rail                  | 3% (0.5% slice, 2.5% top) | slice 0.27% VDD, 0.28% VSS; engine 6.27% VDD, 7.51% VSS at the node that the analysis gives each slice's supply (2.42% VSS with the slices' current entering along their straps, a diagnostic run) | P14, T26, record of T9's drop |
+| Setup and hold, flat, SS and FF          | met                | flat: -430.0 ps setup (SS, error collector take path, no repair on routed wires), -152.6 ps hold (FF, the east master pair's SRAM inputs; -130.3 ps at SS, scan paths); slice alone +21.2 ps setup, +5.9 ps hold | T34 with P14, P14 |
+| H-tree tap arrivals                      | within 10 ps       | 7.1 ps at SS, 6.0 ps at FF, flat, extracted | T34 with P14 |
+| Insertion delay                          | 595 ps or less     | 616.6 ps at SS, a scan lockup latch at u_slice2's exit, flat | T34 with P14 |
+| Skew across the hierarchy                | 100 ps or less     | 258.6 ps at SS, 190.1 ps at FF, flat, SRAMs included | T34 with P14 |
+| Hold buffers                             | under 8% of cell area | slice 4.46%, engine 0.19% | P14, T34 |
+| SLVT cells                               | 25% or less        | 0% at both levels   | P14, T34 |
+| Static IR drop per rail                  | 3% (0.5% slice, 2.5% top) | slice 0.27% VDD, 0.28% VSS; engine 6.27% VDD, 7.51% VSS at the node that the analysis gives each slice's supply (2.42% VSS with the slices' current entering along their straps, a diagnostic run) | P14, T34, record of T9's drop |
 | Slice utilization                        | 52%                | 51.0% (routed)      | P14 |
-| Band utilization                         | 55%                | 58.0% (routed)      | T26 |
+| Band utilization                         | 55%                | 58.0% (routed)      | T34 |
 
 ## Using the repository
 

@@ -216,3 +216,33 @@ The Rect_Only and bend markers on the triple-width clock nets, the
 slew, the port-register skew and the clock-pin slew are unchanged in
 cause. ``scripts/check_floorplan.py`` was not run on P18, whose floorplan
 and placement are P13's.
+
+6. P19: the committed script from the detailed route on
+-------------------------------------------------------
+
+P19 ran the same stages from P13's global route with the script as
+committed, on four threads, and a whole sign-off run without
+``--record``::
+
+   router markers     36        (detailed route, 3,135 s)
+   router markers     40        (ECO stage, 687 cells added, 3,919 s)
+   SIGNOFF OPEN nhe_slice (not signed off): 23 passed; open: routing, drc, lvs, clocks, electrical
+
+.. table:: P19 against P14 at sign-off
+
+   ====================================  ==================  ==================
+   Figure                                P14                 P19
+   ====================================  ==================  ==================
+   Setup, SS / hold, FF (ps)             +21.2 / +5.9        +22.1 / +6.9
+   Router markers (routing check)        129                 48
+   Short markers                         102 (M4)            23
+   LVS short groups                      3                   1
+   Slew over 320 ps, SS / TT / FF        176 / 74 / 55       187 / 78 / 55
+   Port-register skew, SS                61.2 ps             60.3 ps, 29 over
+   Clock-pin slew, TT                    61.1 ps, 1 pin      62.9 ps, 2 pins
+   ====================================  ==================  ==================
+
+LVS still joins VDD, VSS, ``_04796_`` and ``_04898_`` at the east edge of
+the first bank of the second level-1 pair. The routed abstract equals
+P14's. P14 stays the slice's recorded run, because the engine's T34 was
+built and signed off with P14's views.

@@ -103,6 +103,7 @@ typical-only, are estimates.
    T34  top, sign-off            26d50ae   -430.0    -100,360   -152.7     7,197     2,463   58.0% band
         (no ECO stage)
    P18  slice, ECO and sign-off  26d50ae+  +20.7     -          +4.5       59        40      2,322
+   P19  slice, ECO and sign-off  bd55c07   +22.1     -          +6.9       59        40      -
    ===  =======================  ========  ========  =========  =========  ========  ======  =================
 
 The records are :doc:`p1_slice_place`, :doc:`p2_slice_congestion`,
@@ -181,3 +182,5 @@ utilization; its record is :doc:`t34_top_gate_copies`.
 P18 gives sign-off's slack (hold at FF) on P13's global route, whose
 overflow it shows, the ECO route's markers and the cell area; its record
 is :doc:`p18_slice_guides`, and its guide script was committed after it.
+P19 gives the same figures for the committed guide script; its record is
+the last section of :doc:`p18_slice_guides`.

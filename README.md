@@ -25,7 +25,11 @@ P15). Moving late word gates up the tree and splitting slow gated leaves in
 the tree stage met the clock-pin slew and brought the port skew to
 55.0 ps, but cost 164 hold buffers in the tree and more in the ECO stage,
 whose route then ended at 282 markers, 12 LVS shorts and -68.3 ps of
-setup; it was not kept (runs P16 and P17).
+setup; it was not kept (runs P16 and P17). The global router's guides
+put the slice's shorts at the SRAMs' pin edges, and the detailed route
+now runs on guides kept off the SRAMs' M4: run P19 left 48 router markers
+at sign-off (129 in P14) and one LVS short group (3), with setup and hold
+met, and is not yet the slice's recorded run (runs P18 and P19).
 
 The engine (run T34) is routed on a congested global route. Each band
 clock gate is copied for every run of its registers along the strip, so

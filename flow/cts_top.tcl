@@ -335,6 +335,58 @@ estimate_parasitics -placement
 repair_clock_nets
 legalize
 
+# The tree builder sets some leaf buffers inside a master, and the legalizer
+# moves them to the far side of it. One leaf net of u_slice2's exit
+# latches crossed the east master pair from 60 um away, and the latches
+# saw 378 ps of clock slew and 617 ps of insertion after routing (run T34).
+# A leaf buffer that stands an obstacle or half the cluster diameter from
+# the middle of its registers goes back there.
+set moved 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} {
+        continue
+    }
+    set output [$net getFirstOutput]
+    if {$output eq "NULL"} {
+        continue
+    }
+    set driver [$output getInst]
+    if {[[$driver getMaster] getName] ni $::env(CTS_BUFFERS)} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {![$master isSequential] || [$master isBlock]} {
+            set loads 0
+            break
+        }
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+        incr loads
+    }
+    if {$loads == 0} {
+        continue
+    }
+    set x [expr {$sum_x / $loads}]
+    set y [expr {$sum_y / $loads}]
+    lassign [$driver getLocation] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) <= $diameter / 2
+        && ![obstacle_between [expr {min($x, $driver_x)}] [expr {max($x, $driver_x)}]]} {
+        continue
+    }
+    $driver setLocation [expr {$x - [[$driver getMaster] getWidth] / 2}] $y
+    incr moved
+}
+legalize
+utl::info FLW 113 "cts: $moved leaf buffers moved back among their registers"
+
 # ---------------------------------------------------------------------------
 # Latency matching
 # ---------------------------------------------------------------------------
@@ -479,6 +531,177 @@ for {set round 1} {$round <= 3} {incr round} {
     set step $::env(DELAY_STEP_PS)
 }
 utl::info FLW 62 "cts: $chain_count delay buffers in all"
+
+# ---------------------------------------------------------------------------
+# SRAM taps
+# ---------------------------------------------------------------------------
+
+# The band SRAMs' clock pins stand at the top of their gaps and channels,
+# 46 to 100 um from the leaf, and the branch buffer there reached 511 ps
+# of slew and 227 ps of wire delay at their pins after routing, so the
+# SRAMs were clocked 170 ps late and held -153 ps at FF (run T34). Each
+# SRAM clock pin gets a driver in the nearest row instead, fed by a buffer
+# beside an ungated band tree buffer whose arrival lands the pin the SRAM
+# lead ahead of its column's registers. The leaf's SRAM branch and its
+# delay chain are then taken out.
+proc nearest_site {x y width} {
+    set best {}
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        set site [[$row getSite] getWidth]
+        set left [expr {min(max($x - $width / 2, [$box xMin]), [$box xMax] - $width)}]
+        set left [expr {[$box xMin] + (($left - [$box xMin]) / $site) * $site}]
+        set distance [expr {abs([$box yMin] - $y) + abs($left + $width / 2 - $x)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $left [$box yMin] [$row getOrient]]
+        }
+    }
+    return [lrange $best 1 end]
+}
+
+# Leaf branches and the delay chains in front of them
+proc remove_below {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && ![[$inst getMaster] isBlock]} {
+            remove_below [[$inst getFirstOutput] getNet]
+            odb::dbInst_destroy $inst
+        }
+    }
+    odb::dbNet_destroy $net
+}
+
+set sram_pins {}
+foreach index {0 1 2 3} {
+    set branch [$block findInst band_sram$index]
+    if {$branch eq "NULL"} {
+        continue
+    }
+    foreach iterm [lindex [sinks_below [[$branch findITerm Y] getNet]] 1] {
+        lappend sram_pins [list $index $iterm]
+        $iterm disconnect
+    }
+    set net [[$branch findITerm A] getNet]
+    remove_below [[$branch findITerm Y] getNet]
+    odb::dbInst_destroy $branch
+    while {[$net getName] ne "band_head$index"} {
+        set chain [[$net getFirstOutput] getInst]
+        set upstream [[$chain findITerm A] getNet]
+        odb::dbInst_destroy $chain
+        odb::dbNet_destroy $net
+        set net $upstream
+    }
+}
+
+# Buffers of the band trees ahead of any clock gate
+set taps {}
+set nets {}
+foreach index {0 1 2 3} {
+    lappend nets [$block findNet band_head$index]
+}
+while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend taps $inst
+            lappend nets [$output getNet]
+        }
+    }
+}
+
+# A tap's distance costs 0.3 ps a micron on top of the estimate, because
+# band clock nets were routed at two to three times their placement
+# length (run T34) and a long feed crosses the master pairs.
+set reach [expr {round($::env(SRAM_TAP_REACH_UM) * $dbu)}]
+proc choose_tap {x y target offset} {
+    set best {}
+    foreach tap $::taps {
+        lassign [$tap getLocation] tap_x tap_y
+        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+        if {$distance > $::reach} {
+            continue
+        }
+        set estimate [expr {[arrival [$tap getName]/Y] + $offset}]
+        set cost [expr {abs($estimate - $target) + 0.3 * $distance / $::dbu}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $tap]
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 111 "cts: no band tree buffer within $::env(SRAM_TAP_REACH_UM) um of an SRAM driver"
+    }
+    return [lindex $best 1]
+}
+
+proc attach_feed {feed tap} {
+    set input [$feed findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    $input connect [[$tap getFirstOutput] getNet]
+    lassign [$tap getLocation] tap_x tap_y
+    $feed setLocation $tap_x $tap_y
+    $feed setPlacementStatus PLACED
+}
+
+# Drivers and feeds
+estimate_parasitics -placement
+set driver_master [[ord::get_db] findMaster $::env(SRAM_DRIVER_BUFFER)]
+set feed_master [[ord::get_db] findMaster $::env(SRAM_FEED_BUFFER)]
+set sram_taps {}
+set sram_count 0
+foreach pin $sram_pins {
+    lassign $pin index iterm
+    set target [expr {[arrival u_slice$index/$::env(CLOCK_PORT)] + $::env(SLICE_INSERTION_PS)
+                      - $::env(SRAM_LEAD_PS)}]
+    lassign [$iterm getAvgXY] found x y
+    lassign [nearest_site $x $y [$driver_master getWidth]] left bottom orient
+    set driver [odb::dbInst_create $block $driver_master band_sram_driver_$sram_count]
+    $driver setOrient $orient
+    $driver setLocation $left $bottom
+    $driver setPlacementStatus PLACED
+    set feed [odb::dbInst_create $block $feed_master band_sram_feed_$sram_count]
+    set output [odb::dbNet_create $block band_sram_clock_$sram_count]
+    set middle [odb::dbNet_create $block band_sram_feed_net_$sram_count]
+    $output setSigType CLOCK
+    $middle setSigType CLOCK
+    $iterm connect $output
+    [$driver findITerm Y] connect $output
+    [$feed findITerm Y] connect $middle
+    [$driver findITerm A] connect $middle
+    attach_feed $feed [choose_tap $left $bottom $target 40.0]
+    lappend sram_taps [list $feed $driver $iterm $target]
+    incr sram_count
+}
+
+# The first choice guessed the feed, driver and wires at 40 ps. Each tap
+# is chosen again with the offset that it measured, and what is left of
+# the lead is made up by delay buffers in front of the feed.
+estimate_parasitics -placement
+foreach entry $sram_taps {
+    lassign $entry feed driver iterm target
+    set tap_net [[$feed findITerm A] getNet]
+    set tap_arrival [arrival [[[$tap_net getFirstOutput] getInst] getName]/Y]
+    set offset [expr {[arrival [pin_name $iterm]] - $tap_arrival}]
+    lassign [$driver getLocation] x y
+    attach_feed $feed [choose_tap $x $y $target $offset]
+}
+estimate_parasitics -placement
+set sram_delays 0
+foreach entry $sram_taps {
+    lassign $entry feed driver iterm target
+    set count [rounded_steps [expr {$target - [arrival [pin_name $iterm]]}] $::env(DELAY_STEP_PS)]
+    delay_pin [$feed getName]/A $count
+    incr sram_delays $count
+}
+legalize
+utl::info FLW 112 "cts: $sram_count SRAM clock drivers, $sram_delays delay buffers in front of their feeds"
 
 # ---------------------------------------------------------------------------
 # Repair

@@ -121,6 +121,12 @@ export DELAY_STEP_PS       := 15
 export SLICE_INSERTION_PS  := 275
 export SRAM_LEAD_PS        := 38
 
+# Each band SRAM clock pin has a driver in the nearest row, fed from a band
+# tree buffer within reach of that driver.
+export SRAM_DRIVER_BUFFER  := BUFx12f_ASAP7_75t_L
+export SRAM_FEED_BUFFER    := BUFx12f_ASAP7_75t_L
+export SRAM_TAP_REACH_UM   := 60
+
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------

@@ -59,15 +59,14 @@ module nhe_err_collect
   logic [11:0]       held_key_q      [4];
   logic [3:0]        held_uncorr_q;
   logic [3:0]        candidate_valid;
-  logic [11:0]       candidate_key   [4];
-  logic [3:0]        candidate_uncorr;
 
   logic [1:0]        pointer_q;
   logic              pick_valid;
   logic [1:0]        pick_index;
-  logic              take_valid_q;
-  logic [11:0]       take_key_q;
-  logic              take_uncorr_q;
+  logic [3:0]        picked_q;
+  logic              take_valid;
+  logic [11:0]       take_key;
+  logic              take_uncorr;
 
   logic [QUEUE_DEPTH-1:0] queue_match;
   logic [HARD_SLOTS-1:0]  hard_match;
@@ -150,8 +149,6 @@ module nhe_err_collect
   // while the slot is full is lost and sets that slice's lost flag.
   for (genvar slice = 0; slice < 4; slice++) begin : g_hold
     assign candidate_valid[slice]  = held_valid_q[slice] || report_valid_q[slice];
-    assign candidate_key[slice]    = held_valid_q[slice] ? held_key_q[slice] : report_key_q[slice];
-    assign candidate_uncorr[slice] = held_valid_q[slice] ? held_uncorr_q[slice] : report_uncorr_q[slice];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -196,19 +193,25 @@ module nhe_err_collect
   end
 
   // Taken report
+  // The pick is registered and the report is read out of its slot in the
+  // next cycle, which still holds it. The slots stand above their slices,
+  // and a mux in the cycle of the pick ran out to them and back across the
+  // band (-430 ps at SS in run T34). The taken report reaches the filter in
+  // the same cycle as before.
   always_ff @(posedge clk) begin
     if (!rst_n)
-      take_valid_q <= 1'b0;
+      picked_q <= '0;
     else
-      take_valid_q <= pick_valid;
+      for (int slice = 0; slice < 4; slice++)
+        picked_q[slice] <= pick_valid && pick_index == 2'(slice);
   end
 
-  always_ff @(posedge clk) begin
-    if (pick_valid) begin
-      take_key_q    <= candidate_key[pick_index];
-      take_uncorr_q <= candidate_uncorr[pick_index];
-    end
-  end
+  assign take_valid  = picked_q != '0;
+  assign take_key    = ({12{picked_q[0]}} & held_key_q[0])
+                     | ({12{picked_q[1]}} & held_key_q[1])
+                     | ({12{picked_q[2]}} & held_key_q[2])
+                     | ({12{picked_q[3]}} & held_key_q[3]);
+  assign take_uncorr = (picked_q & held_uncorr_q) != '0;
 
   // =========================================================================
   // Filter, compare stage
@@ -222,35 +225,35 @@ module nhe_err_collect
 
   always_comb begin
     for (int slot = 0; slot < QUEUE_DEPTH; slot++)
-      queue_match[slot] = queue_key_q[slot] == take_key_q;
+      queue_match[slot] = queue_key_q[slot] == take_key;
 
     for (int slot = 0; slot < HARD_SLOTS; slot++)
-      hard_match[slot] = hard_key_q[slot] == take_key_q;
+      hard_match[slot] = hard_key_q[slot] == take_key;
 
     for (int slot = 0; slot < WATCH_SLOTS; slot++) begin
       if (watch_load && watch_pointer_q == 2'(slot))
-        watch_match[slot] = running_key_q == take_key_q;
+        watch_match[slot] = running_key_q == take_key;
       else
-        watch_match[slot] = watch_key_q[slot] == take_key_q;
+        watch_match[slot] = watch_key_q[slot] == take_key;
     end
 
     if (repair_pop)
       running_match = queue_match[head_q];
     else
-      running_match = running_key_q == take_key_q;
+      running_match = running_key_q == take_key;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       filter_valid_q <= 1'b0;
     else
-      filter_valid_q <= take_valid_q;
+      filter_valid_q <= take_valid;
   end
 
   always_ff @(posedge clk) begin
-    if (take_valid_q) begin
-      filter_key_q    <= take_key_q;
-      filter_same_q   <= filter_key_q == take_key_q;
+    if (take_valid) begin
+      filter_key_q    <= take_key;
+      filter_same_q   <= filter_key_q == take_key;
       queue_match_q   <= queue_match;
       hard_match_q    <= hard_match;
       watch_match_q   <= watch_match;
@@ -426,8 +429,8 @@ module nhe_err_collect
       repair_inc_q <= 1'b0;
       munc_inc_q   <= 1'b0;
     end else begin
-      corr_inc_q   <= take_valid_q && !take_uncorr_q;
-      uncorr_inc_q <= take_valid_q && take_uncorr_q;
+      corr_inc_q   <= take_valid && !take_uncorr;
+      uncorr_inc_q <= take_valid && take_uncorr;
       drop_inc_q   <= drop;
       hard_inc_q   <= mark_hard;
       repair_inc_q <= repair_written;

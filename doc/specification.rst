@@ -505,6 +505,14 @@ further run of a gate's registers gets a copy of the gate, which takes the
 same clock, enable and test enable and stands among the run, so each run
 has a short tree of its own below an identical gated clock.
 
+The band SRAMs' clock pins stand at the top of the gaps and channels
+between the masters, 46 to 100 um from the leaf. Each has its own BUFx12f
+driver in the nearest row, fed by a BUFx12f beside an ungated band tree
+buffer within 60 um whose arrival lands the pin the SRAM lead ahead of its
+column's registers. A tree buffer that the legalizer has set across a
+master, or more than half the cluster diameter from its registers, is
+moved back among them.
+
 9.4 Budgets
 -----------
 

@@ -246,3 +246,12 @@ LVS still joins VDD, VSS, ``_04796_`` and ``_04898_`` at the east edge of
 the first bank of the second level-1 pair. The routed abstract equals
 P14's. P14 stays the slice's recorded run, because the engine's T34 was
 built and signed off with P14's views.
+
+P19's sign-off was run again with ``--record`` for T35, which was signed
+off with P19's views, and P19 became the slice's recorded run::
+
+   SIGNOFF OPEN nhe_slice (not signed off): 22 passed; open: routing, drc, lvs, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The figures above stand. The run before counted 23 because its record
+check compared the figures with P14's and passed, while a run with
+``--record`` writes them and compares nothing.

@@ -103,7 +103,11 @@ typical-only, are estimates.
    T34  top, sign-off            26d50ae   -430.0    -100,360   -152.7     7,197     2,463   58.0% band
         (no ECO stage)
    P18  slice, ECO and sign-off  26d50ae+  +20.7     -          +4.5       59        40      2,322
-   P19  slice, ECO and sign-off  bd55c07   +22.1     -          +6.9       59        40      -
+   P19  slice, ECO and sign-off  bd55c07   +22.1     -          +6.9       59        40      2,315.1
+   T35  top, sign-off            9e0e9e3   -534.4    -103,570   -74.6      7,086     2,561   58.1% band
+        (no ECO stage)
+   T36  top, global route        f237a6c+  -457.0    -170,648   -132.1     8,923     -       59.2% band
+   T36b top, global route        f237a6c   -360.7    -172,143   -119.7     5,915     -       -
    ===  =======================  ========  ========  =========  =========  ========  ======  =================
 
 The records are :doc:`p1_slice_place`, :doc:`p2_slice_congestion`,
@@ -182,5 +186,12 @@ utilization; its record is :doc:`t34_top_gate_copies`.
 P18 gives sign-off's slack (hold at FF) on P13's global route, whose
 overflow it shows, the ECO route's markers and the cell area; its record
 is :doc:`p18_slice_guides`, and its guide script was committed after it.
-P19 gives the same figures for the committed guide script; its record is
-the last section of :doc:`p18_slice_guides`.
+P19 gives the same figures for the committed guide script and is the
+slice's recorded run; its record is the last section of
+:doc:`p18_slice_guides`.
+T35 gives sign-off's slack of the routed engine with the views of P19
+(hold at its worst corner, FF), the flat setup TNS, its global route's
+overflow after repair, its deck's markers and the band's routed
+utilization. T36 and T36b give the global route's report after its repair
+(hold at the worse of SS and FF); T36 ran with repair margins that were not committed. Their
+record is :doc:`t35_top_sram_taps`.

@@ -1,28 +1,28 @@
 name,figure,value
 nhe_slice,bench_lookups_per_ns,4
-nhe_slice,cell_area_um2,2318.48
+nhe_slice,cell_area_um2,2315.13
 nhe_slice,core_area_um2,22494
 nhe_slice,die_area_um2,22565.2
 nhe_slice,excepted_endpoints,0
 nhe_slice,exceptions,1
-nhe_slice,hold_slack_ns,0.00589
+nhe_slice,hold_slack_ns,0.006929
 nhe_slice,period_ns,1
-nhe_slice,power_mw,74.7521
-nhe_slice,setup_slack_ns,0.021236
+nhe_slice,power_mw,74.7527
+nhe_slice,setup_slack_ns,0.022065
 nhe_slice,synth_cells,12052
 nhe_slice,timed_endpoints,12370
-nhe_slice,wire_length_um,250076
+nhe_slice,wire_length_um,250592
 nhe_top,bench_lookups_per_ns,4
-nhe_top,cell_area_um2,3735.51
+nhe_top,cell_area_um2,3747.45
 nhe_top,core_area_um2,105755
 nhe_top,die_area_um2,106502
 nhe_top,excepted_endpoints,462
 nhe_top,exceptions,10
-nhe_top,hold_slack_ns,-0.152727
+nhe_top,hold_slack_ns,-0.074628
 nhe_top,max_delays_ns,1
 nhe_top,period_ns,1
-nhe_top,power_mw,373.722
-nhe_top,setup_slack_ns,-0.430001
+nhe_top,power_mw,374.006
+nhe_top,setup_slack_ns,-0.534417
 nhe_top,synth_cells,17956
 nhe_top,timed_endpoints,20098
-nhe_top,wire_length_um,804061
+nhe_top,wire_length_um,798660

@@ -10,67 +10,73 @@ copy of the tables; the top holds the register port, the update
 sequencer, the liveness master, the master copies and the broadcast bus.
 The target is ASAP7 at 1.0 GHz, about 110,000 placed cells and 40 SRAMs.
 
-![Routed engine, run T34](runs/images/top_route_t34.png)
+![Routed engine, run T35](runs/images/top_route_t35.png)
 
 The design is **not signed off**. Both levels are routed to GDS. The
-slice (run P14) meets setup and hold at every corner (+21.2 ps, +5.9 ps)
+slice (run P19) meets setup and hold at every corner (+22.1 ps, +6.9 ps)
 after its ECO stage and a stage of LVT swaps on the routed database, its
 static drop is 0.28%, and it passes 22 of sign-off's checks (SIGNOFF
-OPEN). `make signoff` from a clean checkout rebuilds it with exactly these
-figures (run M1). Its data slew, clock skew at the ports, one clock pin's
-slew, the shorts of its route at the SRAMs' pins (46 shorts, 3 of them
-found by LVS) and 4 DRC markers (bends) are open; a repair stage after the
-ECO halved the slew misses but lost setup and hold, and was not kept (run
-P15). Moving late word gates up the tree and splitting slow gated leaves in
-the tree stage met the clock-pin slew and brought the port skew to
-55.0 ps, but cost 164 hold buffers in the tree and more in the ECO stage,
-whose route then ended at 282 markers, 12 LVS shorts and -68.3 ps of
-setup; it was not kept (runs P16 and P17). The global router's guides
-put the slice's shorts at the SRAMs' pin edges, and the detailed route
-now runs on guides kept off the SRAMs' M4: run P19 left 48 router markers
-at sign-off (129 in P14) and one LVS short group (3), with setup and hold
-met, and is not yet the slice's recorded run (runs P18 and P19).
+OPEN). Its detailed route runs on global-route guides kept off the SRAMs'
+M4, which cut its router markers from 129 to 48 (run P14 against P19).
+Its data slew (187 pins at SS), clock skew at the ports (60.3 ps), two
+clock pins' slew (62.9 ps), one LVS short group at the pins of a level-1
+bank, 48 router markers and 6 DRC markers (bends) are open. `make
+signoff` from a clean checkout rebuilt the slice's earlier run P14 with
+exactly its figures (run M1). A repair stage after the ECO halved the slew
+misses but lost setup and hold (run P15), and moving late word gates up
+the tree met the clock-pin slew but cost setup and routing (runs P16 and
+P17); neither was kept.
 
-The engine (run T34) is routed on a congested global route. Each band
-clock gate is copied for every run of its registers along the strip, so
-that no gated tree crosses a master pair, band leaf trees are cut at every
-master and the keep-out, the request inputs get port buffers once the band
-is placed, and the global-route stage repairs slew and setup before the
-detailed route. Against run T26, the copies met sign-off's port-register
-skew (83.2 ps before), cut the clock pins over the slew limit from 209 to
-14 (worst 378.4 ps at TT, a lockup latch), hold from -212.8 to -152.7 ps
-(FF, at the east master pair's SRAM inputs, whose clock the global route
-puts late) and the router's markers from 9,050 to 7,145. Setup is
--430 ps at SS, as before on the error collector's take path. The ECO
-stage has not been run on the engine: its repair and second full route do
-not fit a session after the first route (3 h on ten threads), and an ECO
-route that keeps the untouched wires did not end its incremental global
-route in 70 minutes (record of T34). Taking the gates out of the master
-vector in the RTL instead moved the band's placement and raised the
-global route's overflow from 5,210 to 9,778 (run T33), so the RTL is
-unchanged. Holding the error collector's registers over their slices met
-setup at placement but raised the overflow (run T27b), and stitching the
-band's chains by clock branch cost setup and overflow (run T28). The
-band's placement is unstable under small changes (runs T13 to T33), so the
+The engine (run T35) is routed on a congested global route. Each band
+clock gate is copied for every run of its registers along the strip, band
+leaf trees are cut at every master and the keep-out, each band SRAM clock
+pin has a driver in the nearest row fed from an ungated band tree buffer,
+a tree buffer that the legalizer set across a master goes back among its
+registers, the request inputs get port buffers once the band is placed,
+and the global-route stage repairs slew and setup before the detailed
+route. Against run T34, the SRAM drivers and buffer moves met every clock
+check of sign-off (clock-pin slew 378.4 ps before), brought flat insertion
+from 616.6 to 561.7 ps (target met), skew from 258.6 to 208.7 ps and hold
+from -152.7 to -74.6 ps (FF, scan paths in the broadcast centre). Setup is
+-534.4 ps at SS on the liveness master's word-gate enables, whose net the
+gate copies spread along the strip, and slew misses rose from 927 to
+1,055 pins at SS. The ECO stage has not been run on the engine: its repair
+and second full route do not fit a session after the first route (2.7 h
+on ten threads), and an ECO route that keeps the untouched wires did not
+end its incremental global route in 70 minutes (record of T34). Taking
+the word gates out of the master vector in the RTL moved the band's
+placement and raised the global route's overflow from 5,210 to 9,778 (run
+T33), holding the error collector's registers over their slices met setup
+at placement but raised the overflow (run T27b), and stitching the band's
+chains by clock branch cost setup and overflow (run T28). The band's
+placement is unstable under small changes (runs T13 to T36), so the
 engine's stages run on a fixed five threads and its detailed route on
 ten. Its cells can stand only in the strip less the master stacks and the
 keep-out, and its traffic passes three narrow places, M6 over each master
 pair and the keep-out's side windows (runs T21 and T22); about half of the
-global route's overflow and 4,560 of the router's markers lie over the
-east master pair. Sign-off's LVS of the engine does not fit this machine: with
-40 GB of swap behind it, it reached 70.6 GB and was stopped. Its macro
-check reads the band SRAMs in the slices' notches as overlaps, because
-the kit has no overlap layer to describe a notched partition;
+global route's overflow and 4,543 of the router's markers lie over the
+east master pair. Sign-off's LVS of the engine does not fit this machine:
+with 40 GB of swap behind it, it reached 70.6 GB and was stopped. Its
+macro check reads the band SRAMs in the slices' notches as overlaps,
+because the kit has no overlap layer to describe a notched partition;
 `scripts/check_floorplan.py` checks the macros against each slice's solid
 area instead. The engine's static drop figure is set by the node at which
 the analysis lumps each slice's current (record of T9's drop). Every open
 item is in `signoff/pending`.
 
-The RTL is frozen as it stands since commit 07d0ea3. The engine's
-congestion was met in its floorplan. The error collector's take path now
-leads the engine's setup (runs T26 and T34); its placement was tried first (runs
-T27 and T27b), and no RTL change has been made for it. A later RTL change needs a reason from a report, a review or a
-failing test, given in its commit and in `runs/`.
+The RTL is frozen as it stands since commit 07d0ea3, with one later change
+for a report. T34's setup report led with the error collector's take path
+(-430 ps at SS), which ran from the round-robin pick to hold slots 360 um
+away and back in one cycle; placing the collector's registers over their
+slices was tried first (runs T27 and T27b). Commit f237a6c registers the
+pick and reads the taken report out of its slot a cycle later, so every
+output keeps its cycle; the bench, coverage and mutants pass on it. At the
+global route its placement has the lowest overflow of any engine run
+(5,915 after repair) and the take path has left the worst paths (run
+T36b), but it has not been routed in detail: T35, the figure of record,
+was built from the RTL before that commit. A later RTL change needs a
+reason from a report, a review or a failing test, given in its commit and
+in `runs/`.
 
 ## Targets
 
@@ -81,15 +87,15 @@ them (records in `runs/`).
 |------------------------------------------|--------------------|---------------------|-----|
 | Sustained lookup rate, one engine        | 3.99 per ns or more | 4.0 per ns          | bench test=workload (signoff bench) |
 | Latency, request to result               | 14 cycles, fixed   | checked on every result | bench, every run |
-| Setup and hold, flat, SS and FF          | met                | flat: -430.0 ps setup (SS, error collector take path, no repair on routed wires), -152.6 ps hold (FF, the east master pair's SRAM inputs; -130.3 ps at SS, scan paths); slice alone +21.2 ps setup, +5.9 ps hold | T34 with P14, P14 |
-| H-tree tap arrivals                      | within 10 ps       | 7.1 ps at SS, 6.0 ps at FF, flat, extracted | T34 with P14 |
-| Insertion delay                          | 595 ps or less     | 616.6 ps at SS, a scan lockup latch at u_slice2's exit, flat | T34 with P14 |
-| Skew across the hierarchy                | 100 ps or less     | 258.6 ps at SS, 190.1 ps at FF, flat, SRAMs included | T34 with P14 |
-| Hold buffers                             | under 8% of cell area | slice 4.46%, engine 0.19% | P14, T34 |
-| SLVT cells                               | 25% or less        | 0% at both levels   | P14, T34 |
-| Static IR drop per rail                  | 3% (0.5% slice, 2.5% top) | slice 0.27% VDD, 0.28% VSS; engine 6.27% VDD, 7.51% VSS at the node that the analysis gives each slice's supply (2.42% VSS with the slices' current entering along their straps, a diagnostic run) | P14, T34, record of T9's drop |
-| Slice utilization                        | 52%                | 51.0% (routed)      | P14 |
-| Band utilization                         | 55%                | 58.0% (routed)      | T34 |
+| Setup and hold, flat, SS and FF          | met                | flat: -534.4 ps setup (SS, liveness master word-gate enables, no repair on routed wires), -74.6 ps hold (FF, scan paths in the broadcast centre; -55.5 ps at SS); slice alone +22.1 ps setup, +6.9 ps hold | T35 with P19, P19 |
+| H-tree tap arrivals                      | within 10 ps       | 4.1 ps at SS, 3.3 ps at FF, flat, extracted | T35 with P19 |
+| Insertion delay                          | 595 ps or less     | 561.7 ps at SS, flat | T35 with P19 |
+| Skew across the hierarchy                | 100 ps or less     | 208.7 ps at SS, 135.2 ps at FF, flat, SRAMs included (a slice's level-1 SRAM against the broadcast centre's live_valid_q) | T35 with P19 |
+| Hold buffers                             | under 8% of cell area | slice 4.33%, engine 0.19% | P19, T35 |
+| SLVT cells                               | 25% or less        | 0% at both levels   | P19, T35 |
+| Static IR drop per rail                  | 3% (0.5% slice, 2.5% top) | slice 0.27% VDD, 0.28% VSS; engine 6.27% VDD, 7.51% VSS at the node that the analysis gives each slice's supply (2.42% VSS with the slices' current entering along their straps, a diagnostic run) | P19, T35, record of T9's drop |
+| Slice utilization                        | 52%                | 51.0% (routed)      | P19 |
+| Band utilization                         | 55%                | 58.1% (routed)      | T35 |
 
 ## Using the repository
 

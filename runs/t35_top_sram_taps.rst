@@ -173,6 +173,16 @@ which therefore spans the strip like the word's registers::
 the enable nets' and the routed detours', since nothing repairs the routed
 wires.
 
+Sign-off's lvs was tried again on the rewritten GDS under a 40 GB
+address-space limit. It traced for 647 s and then stopped on its own
+memory error, allocating a 21 GB array::
+
+   error run: signoff itself failed (MemoryError((2662923924, 2), dtype('int32')))
+
+The engine's lvs therefore still has no figure. The macro check, tried
+again on T34, still reads the band SRAMs in the slices' notches as
+overlaps.
+
 T35 replaces T34 as the engine's figure of record. Its RTL is the one
 before commit f237a6c, so ``make signoff`` at the present commit builds
 T36's placement, not T35's.

@@ -56,7 +56,8 @@ keep-out, and its traffic passes three narrow places, M6 over each master
 pair and the keep-out's side windows (runs T21 and T22); about half of the
 global route's overflow and 4,543 of the router's markers lie over the
 east master pair. Sign-off's LVS of the engine does not fit this machine:
-with 40 GB of swap behind it, it reached 70.6 GB and was stopped. Its
+with 40 GB of swap behind it, it reached 70.6 GB and was stopped, and
+under a 40 GB limit it stopped on its own memory error (run T35). Its
 macro check reads the band SRAMs in the slices' notches as overlaps,
 because the kit has no overlap layer to describe a notched partition;
 `scripts/check_floorplan.py` checks the macros against each slice's solid

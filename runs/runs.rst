@@ -107,7 +107,13 @@ typical-only, are estimates.
    T35  top, sign-off            9e0e9e3   -534.4    -103,570   -74.6      7,086     2,561   58.1% band
         (no ECO stage)
    T36  top, global route        f237a6c+  -457.0    -170,648   -132.1     8,923     -       59.2% band
-   T36b top, global route        f237a6c   -360.7    -172,143   -119.7     5,915     -       -
+   T36b top, sign-off            f237a6c   -504.6    -251,556   -122.5     5,915     2,188   58.2% band
+        (no ECO stage)
+   T37  top, global route        f237a6c+  -812.7    -431,229   -230.7     17,617    -       59.3% band
+   T38  top, placement           f237a6c+  -182.5    -1,429.6   +52.0      -         -       58.6% band
+   T38b top, global route        f237a6c+  -999.7    -          -217.3     119,464   -       57.7% band
+   T38c top, placement           f237a6c+  -333.7    -5,946.4   +57.6      -         -       58.0% band
+   T38d top, global route        f237a6c+  -761.5    -          -292.5     14,531    -       55.9% band
    ===  =======================  ========  ========  =========  =========  ========  ======  =================
 
 The records are :doc:`p1_slice_place`, :doc:`p2_slice_congestion`,
@@ -192,6 +198,16 @@ slice's recorded run; its record is the last section of
 T35 gives sign-off's slack of the routed engine with the views of P19
 (hold at its worst corner, FF), the flat setup TNS, its global route's
 overflow after repair, its deck's markers and the band's routed
-utilization. T36 and T36b give the global route's report after its repair
-(hold at the worse of SS and FF); T36 ran with repair margins that were not committed. Their
-record is :doc:`t35_top_sram_taps`.
+utilization. T36 gives the global route's report after its repair (hold
+at the worse of SS and FF); it ran with repair margins that were not
+committed. Their record is :doc:`t35_top_sram_taps`, which also gives
+T36b's global route (-360.7 ps, -172,143 ps and -119.7 ps after repair).
+T36b gives sign-off's slack of the routed engine with the views of P19
+(hold at its worst corner, FF), the flat setup TNS, its global route's
+overflow after repair, its deck's markers and the band's routed
+utilization, and is the engine's recorded run. T37 gives the global
+route's report after its repair, T38 and T38c placed slack on ideal
+clocks, and T38b and T38d the first global route's slack and overflow
+before repair (hold at FF); their area column is the band's utilization
+at placement, T37's after the global route. None of their changes was
+committed. Their record is :doc:`t36b_top_routed`.

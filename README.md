@@ -10,7 +10,7 @@ copy of the tables; the top holds the register port, the update
 sequencer, the liveness master, the master copies and the broadcast bus.
 The target is ASAP7 at 1.0 GHz, about 110,000 placed cells and 40 SRAMs.
 
-![Routed engine, run T35](runs/images/top_route_t35.png)
+![Routed engine, run T36b](runs/images/top_route_t36b.png)
 
 The design is **not signed off**. Both levels are routed to GDS. The
 slice (run P19) meets setup and hold at every corner (+22.1 ps, +6.9 ps)
@@ -27,37 +27,39 @@ misses but lost setup and hold (run P15), and moving late word gates up
 the tree met the clock-pin slew but cost setup and routing (runs P16 and
 P17); neither was kept.
 
-The engine (run T35) is routed on a congested global route. Each band
-clock gate is copied for every run of its registers along the strip, band
-leaf trees are cut at every master and the keep-out, each band SRAM clock
-pin has a driver in the nearest row fed from an ungated band tree buffer,
-a tree buffer that the legalizer set across a master goes back among its
-registers, the request inputs get port buffers once the band is placed,
-and the global-route stage repairs slew and setup before the detailed
-route. Against run T34, the SRAM drivers and buffer moves met every clock
-check of sign-off (clock-pin slew 378.4 ps before), brought flat insertion
-from 616.6 to 561.7 ps (target met), skew from 258.6 to 208.7 ps and hold
-from -152.7 to -74.6 ps (FF, scan paths in the broadcast centre). Setup is
--534.4 ps at SS on the liveness master's word-gate enables, whose net the
-gate copies spread along the strip, and slew misses rose from 927 to
-1,055 pins at SS. The ECO stage has not been run on the engine: its repair
-and second full route do not fit a session after the first route (2.7 h
-on ten threads), and an ECO route that keeps the untouched wires did not
-end its incremental global route in 70 minutes (record of T34). Taking
-the word gates out of the master vector in the RTL moved the band's
-placement and raised the global route's overflow from 5,210 to 9,778 (run
-T33), holding the error collector's registers over their slices met setup
-at placement but raised the overflow (run T27b), and stitching the band's
-chains by clock branch cost setup and overflow (run T28). The band's
-placement is unstable under small changes (runs T13 to T36), so the
-engine's stages run on a fixed five threads and its detailed route on
-ten. Its cells can stand only in the strip less the master stacks and the
-keep-out, and its traffic passes three narrow places, M6 over each master
-pair and the keep-out's side windows (runs T21 and T22); about half of the
-global route's overflow and 4,543 of the router's markers lie over the
+The engine (run T36b, the committed flow and RTL) is routed on a
+congested global route. Each band clock gate is copied for every run of
+its registers along the strip, band leaf trees are cut at every master and
+the keep-out, each band SRAM clock pin has a driver in the nearest row fed
+from an ungated band tree buffer, a tree buffer that the legalizer set
+across a master goes back among its registers, the request inputs get port
+buffers once the band is placed, and the global-route stage repairs slew
+and setup before the detailed route. Setup is -504.6 ps at SS on the
+master read path, and most of its total (-240.5 ns) lies on the liveness
+vector, which the single band reset register reaches late from the band's
+west end; hold is -122.5 ps at FF on scan paths into a broadcast stage.
+Against run T35 (the RTL before commit f237a6c, with the same flow),
+T36b's router left 5,899 markers instead of 7,318 and its deck 2,188
+instead of 2,565, with fewer slew misses (802 pins at SS against 1,055),
+but its placement clocks the broadcast centre later: flat insertion 645.4
+ps (T35 561.7, target 595), skew 283.7 ps (208.7) and a port-register
+skew of 94.0 ps that T35 met. The ECO stage has not been run on the
+engine: its repair and second full route do not fit a session after the
+first route (2.5 h on ten threads), and an ECO route that keeps the
+untouched wires did not end its incremental global route in 70 minutes
+(record of T34). A register copy of the band reset for each unit, with
+two other cycle-neutral RTL changes, passed the bench but moved the
+band's units across the keep-out in the first placement, and no holds of
+the liveness vector brought the global route back to T36b's overflow
+(runs T37 to T38d, not committed). The band's placement is unstable under
+small changes (runs T13 to T38d), so the engine's stages run on a fixed
+five threads and its detailed route on ten. Its cells can stand only in
+the strip less the master stacks and the keep-out, and its traffic passes
+three narrow places, M6 over each master pair and the keep-out's side
+windows (runs T21 and T22); 3,647 of the router's markers lie over the
 east master pair. Sign-off's LVS of the engine does not fit this machine:
 with 40 GB of swap behind it, it reached 70.6 GB and was stopped, and
-under a 40 GB limit it stopped on its own memory error (run T35). Its
+under 40 and 44 GB limits it stopped on its own memory error (runs T35 and T36b). Its
 macro check reads the band SRAMs in the slices' notches as overlaps,
 because the kit has no overlap layer to describe a notched partition;
 `scripts/check_floorplan.py` checks the macros against each slice's solid
@@ -71,13 +73,10 @@ for a report. T34's setup report led with the error collector's take path
 away and back in one cycle; placing the collector's registers over their
 slices was tried first (runs T27 and T27b). Commit f237a6c registers the
 pick and reads the taken report out of its slot a cycle later, so every
-output keeps its cycle; the bench, coverage and mutants pass on it. At the
-global route its placement has the lowest overflow of any engine run
-(5,915 after repair) and the take path has left the worst paths (run
-T36b), but it has not been routed in detail: T35, the figure of record,
-was built from the RTL before that commit. A later RTL change needs a
-reason from a report, a review or a failing test, given in its commit and
-in `runs/`.
+output keeps its cycle; the bench, coverage and mutants pass on it, and
+the take path has left the worst paths of the routed engine (run T36b). A
+later RTL change needs a reason from a report, a review or a failing
+test, given in its commit and in `runs/`.
 
 ## Targets
 
@@ -88,15 +87,15 @@ them (records in `runs/`).
 |------------------------------------------|--------------------|---------------------|-----|
 | Sustained lookup rate, one engine        | 3.99 per ns or more | 4.0 per ns          | bench test=workload (signoff bench) |
 | Latency, request to result               | 14 cycles, fixed   | checked on every result | bench, every run |
-| Setup and hold, flat, SS and FF          | met                | flat: -534.4 ps setup (SS, liveness master word-gate enables, no repair on routed wires), -74.6 ps hold (FF, scan paths in the broadcast centre; -55.5 ps at SS); slice alone +22.1 ps setup, +6.9 ps hold | T35 with P19, P19 |
-| H-tree tap arrivals                      | within 10 ps       | 4.1 ps at SS, 3.3 ps at FF, flat, extracted | T35 with P19 |
-| Insertion delay                          | 595 ps or less     | 561.7 ps at SS, flat | T35 with P19 |
-| Skew across the hierarchy                | 100 ps or less     | 208.7 ps at SS, 135.2 ps at FF, flat, SRAMs included (a slice's level-1 SRAM against the broadcast centre's live_valid_q) | T35 with P19 |
-| Hold buffers                             | under 8% of cell area | slice 4.33%, engine 0.19% | P19, T35 |
-| SLVT cells                               | 25% or less        | 0% at both levels   | P19, T35 |
-| Static IR drop per rail                  | 3% (0.5% slice, 2.5% top) | slice 0.27% VDD, 0.28% VSS; engine 6.27% VDD, 7.51% VSS at the node that the analysis gives each slice's supply (2.42% VSS with the slices' current entering along their straps, a diagnostic run) | P19, T35, record of T9's drop |
+| Setup and hold, flat, SS and FF          | met                | flat: -504.6 ps setup (SS, master read path; the band reset into the liveness vector carries most of the total; no repair on routed wires), -122.5 ps hold (FF, scan paths into a broadcast stage; -110.7 ps at SS); slice alone +22.1 ps setup, +6.9 ps hold | T36b with P19, P19 |
+| H-tree tap arrivals                      | within 10 ps       | 2.0 ps at SS, 1.8 ps at FF, flat, extracted | T36b with P19 |
+| Insertion delay                          | 595 ps or less     | 645.4 ps at SS, flat, at the broadcast centre west of the keep-out (561.7 ps in T35, with the RTL before f237a6c) | T36b with P19, T35 |
+| Skew across the hierarchy                | 100 ps or less     | 283.7 ps at SS, 182.7 ps at FF, flat, SRAMs included (a slice's level-1 SRAM against the broadcast centre's registers) | T36b with P19 |
+| Hold buffers                             | under 8% of cell area | slice 4.33%, engine 0.23% | P19, T36b |
+| SLVT cells                               | 25% or less        | 0% at both levels   | P19, T36b |
+| Static IR drop per rail                  | 3% (0.5% slice, 2.5% top) | slice 0.27% VDD, 0.28% VSS; engine 6.27% VDD, 7.51% VSS at the node that the analysis gives each slice's supply (2.42% VSS with the slices' current entering along their straps, a diagnostic run) | P19, T36b, record of T9's drop |
 | Slice utilization                        | 52%                | 51.0% (routed)      | P19 |
-| Band utilization                         | 55%                | 58.1% (routed)      | T35 |
+| Band utilization                         | 55%                | 58.2% (routed)      | T36b |
 
 ## Using the repository
 

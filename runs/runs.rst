@@ -114,6 +114,7 @@ typical-only, are estimates.
    T38b top, global route        f237a6c+  -999.7    -          -217.3     119,464   -       57.7% band
    T38c top, placement           f237a6c+  -333.7    -5,946.4   +57.6      -         -       58.0% band
    T38d top, global route        f237a6c+  -761.5    -          -292.5     14,531    -       55.9% band
+   T39  top, global route        f237a6c+  -684.7    -          -212.1     11,310    -       55.7% band
    ===  =======================  ========  ========  =========  =========  ========  ======  =================
 
 The records are :doc:`p1_slice_place`, :doc:`p2_slice_congestion`,
@@ -207,7 +208,7 @@ T36b gives sign-off's slack of the routed engine with the views of P19
 overflow after repair, its deck's markers and the band's routed
 utilization, and is the engine's recorded run. T37 gives the global
 route's report after its repair, T38 and T38c placed slack on ideal
-clocks, and T38b and T38d the first global route's slack and overflow
-before repair (hold at FF); their area column is the band's utilization
-at placement, T37's after the global route. None of their changes was
+clocks, and T38b, T38d and T39 the first global route's slack and
+overflow before repair (hold at FF); their area column is the band's
+utilization at placement, T37's after the global route. None of their changes was
 committed. Their record is :doc:`t36b_top_routed`.

@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. t36b_top_routed.rst : routed engine at commit f237a6c, band unit trials
+.. t36b_top_routed.rst : routed engine at commit f237a6c, band trials T37 to T39
 .. ===========================================================================
 
 =====================================================
-T36b routed, and the band's units in T37 to T38d
+T36b routed, and the band's units in T37 to T39
 =====================================================
 
 T36b is the engine built by the committed flow and RTL of commit f237a6c
@@ -144,15 +144,33 @@ west master pair with 4,041 of the first route's horizontal overflow
 (T36b: 544). Holding the write registers at their SRAMs (T38c) took the
 codeword east and the read multiplexer's sources across the band.
 
+Band reset register held (T39)
+------------------------------
+
+T39 kept the committed RTL and held the band reset register at the middle
+of the band (x = 276.6 um), after the first global placement, with the
+other held registers. The first placement was therefore T36b's, and the
+units stood where T36b had them (liveness vector 270 to 508 um, codeword
+registers 152 to 225 um). Placed setup fell from +8.1 to -130.3 ps on the
+master read path, and the first global route gave 11,310 overflow, against
+3,742 for T36b, 2,947 of it over the west master pair in the strip::
+
+   Total          6884159       1621839           23.56%            21 / 21 / 11310
+
+It was stopped there and not committed. T36b's first route is thus a
+favourable case of a placement whose congestion moves with any change,
+not a property of the flow.
+
 Findings
 --------
 
 * The band's arrangement of units is decided by the first global
   placement, and a small change of the netlist moves whole units across the
-  keep-out. An RTL change can only be judged once the units' places are
-  set by the floorplan rather than found by the placer.
+  keep-out. Even with the same arrangement, one held register tripled the
+  first route's overflow (T39). An RTL change can only be judged once the
+  band's congestion no longer hangs on such details.
 * The band reset's fan-out is the largest part of T36b's setup total, and
   the change that cuts it is cycle-neutral; it waits for that floorplan.
 
-Not run: T38 and T38c stopped at placement; T38b and T38d were stopped in
-their global route's repair. The engine's ECO stage was not run.
+Not run: T38 and T38c stopped at placement; T38b, T38d and T39 were
+stopped in their global route's repair. The engine's ECO stage was not run.

@@ -51,8 +51,10 @@ untouched wires did not end its incremental global route in 70 minutes
 two other cycle-neutral RTL changes, passed the bench but moved the
 band's units across the keep-out in the first placement, and no holds of
 the liveness vector brought the global route back to T36b's overflow
-(runs T37 to T38d, not committed). The band's placement is unstable under
-small changes (runs T13 to T38d), so the engine's stages run on a fixed
+(runs T37 to T38d, not committed), and holding the band reset register
+alone at the band's middle tripled the first global route's overflow
+(run T39). The band's placement is unstable under small changes (runs T13
+to T39), so the engine's stages run on a fixed
 five threads and its detailed route on ten. Its cells can stand only in
 the strip less the master stacks and the keep-out, and its traffic passes
 three narrow places, M6 over each master pair and the keep-out's side

@@ -255,3 +255,10 @@ off with P19's views, and P19 became the slice's recorded run::
 The figures above stand. The run before counted 23 because its record
 check compared the figures with P14's and passed, while a run with
 ``--record`` writes them and compares nothing.
+
+The engine's levels check on T36b read P19's report as made before the
+RTL of commit f237a6c. P19's sign-off was therefore run once more with
+``--record`` on the RTL of commit e688dd8, with the same result and the
+same figures in ``runs/signoff.csv``::
+
+   SIGNOFF OPEN nhe_slice (not signed off): 22 passed; open: routing, drc, lvs, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record

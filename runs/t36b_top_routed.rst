@@ -169,6 +169,13 @@ Findings
   keep-out. Even with the same arrangement, one held register tripled the
   first route's overflow (T39). An RTL change can only be judged once the
   band's congestion no longer hangs on such details.
+* The overflow follows the number of band nets that cross a master stack.
+  Counted on the trees' databases (nets with band pins on both sides of a
+  stack, slice pins left out), T36b had 625 across the west pair and 883
+  across the east pair, T39 873 and 926. Over a stack only M6 runs east and
+  west (0.064 um pitch, about 1,300 tracks over the stack's 84 um), and the
+  first route keeps those nets in the band's rows and over the stack
+  rather than taking M6 over the slices south of it.
 * The band reset's fan-out is the largest part of T36b's setup total, and
   the change that cuts it is cycle-neutral; it waits for that floorplan.
 

@@ -560,8 +560,9 @@ rules and to the keep-out, pin sides and layers below.
 Every slice has the same notched outline, a rectangle with a pocket cut from
 its north-east corner. The band is a strip along the north edge of the
 engine together with the four pockets, which reach down into the slices'
-notches. The band's masters stand upright in the pockets, because the strip
-is too low for an 84 um SRAM.
+notches. The band's masters stand upright on the pocket floors, because the
+strip is too low for an 84 um SRAM, and the top of the strip runs whole over
+them.
 
 10.2 Slice
 ----------
@@ -637,6 +638,15 @@ listed below.
                  adjacency banks stacked (R0)
    ============  ====================================================================
 
+Each master stands on its pocket's floor, so the stacks end 6.7 um below
+the core's top edge and the strip's top rows run over them, with cells and
+every routing layer. Hung from the top edge instead, the stacks cut the
+strip into four pieces, and a net between pieces could pass a stack only
+on M6. The global router kept such nets at the strip's height, and its
+first route overflowed by 2,348 over the east pair alone (run T36b, 3,742
+in all). On the floors the first route overflowed by 1,136 in all (run
+T43).
+
 Both banks of a master level-1 pair face east. The west bank's pins reach
 the 3.64 um channel between the banks on M4 and leave on M5 and M6 over the
 masters, which the top may route across. The east bank's pins face the gap
@@ -657,8 +667,11 @@ the keep-out up to three times, where the west word crosses it once.
 
 No top cell stands inside a slice's bounding box, pockets included, so the
 pockets hold only the masters and the keep-out. The bus stage above each
-slice stands in the strip over that slice, and each band centre stage
-(section 4.2) on the side of the keep-out that it feeds. The register-port
+slice stands in the strip over that slice. Each band centre stage
+(section 4.2) stands in the strip's top rows beside the stack between its
+two slices, on the keep-out's side, where its input bus comes from, so that
+only its bus to the far slice crosses the stack. The master read register
+stands over the east pair in the top rows. The register-port
 and liveness logic stands near the centre pins. The band's area at the
 first estimate is derived below.
 
@@ -708,8 +721,12 @@ of the width, where the tree's leaves are. The regions are listed below.
 The built engine, with the slices of section 10.2 and the strip of section
 10.3, is 553.23 x 192.51 um (2.87:1). Its slices stand at a pitch of
 140.40 um, the strip spans 175.50 to 192.51 um, and the keep-out spans
-241.43 to 266.43 um in x and 167.51 to 192.51 um in y (run T3). The keep-out stands in the pocket
-above ``u_slice1``, from the north edge down. It is a
+245.59 to 270.59 um in x and 167.51 to 192.51 um in y (run T43). The keep-out stands in the pocket
+above ``u_slice1``, from the north edge down. Band nets pass it by
+descending beside it into the pocket, so it stands where its west window
+in the pocket, 10.3 um, is as wide as its east window, 1.8 um of pocket
+and the 8.37 um gap to ``u_slice2``. Centred in the pocket, with 6 um
+windows, the west window alone overflowed (run T41). It is a
 placement blockage and a routing blockage on M1 to M7, and M8 and M9 may
 cross it.
 
@@ -740,12 +757,12 @@ Three points remain open after the engine's placement and global route:
 - The west bank of each master level-1 pair depends on the top's M5 and M6
   over the masters for pin escape, and the engine's global route still
   overflows over the pairs and beside the keep-out (runs T14 to T26).
-- The band's cells can stand only in the strip less the three master
-  stacks and the keep-out, about 7,090 um2 for 3,340 um2 of cells, because
-  the pocket above ``u_slice1`` lies inside the slice's bounding box. East
-  and west traffic passes three narrow places: M6 over each master pair
-  and the keep-out's two 6 um side windows. Relieving one of them moved
-  the overflow to another (runs T21 to T22).
+- The band's cells can stand only in the strip less the keep-out, because
+  the pocket above ``u_slice1`` lies inside the slice's bounding box. Up
+  to run T39 the masters cut the strip and the overflow over them moved
+  threefold with small changes of the netlist (runs T21 to T39). With the
+  masters on the pocket floors the first global route overflows by about
+  a third of T36b's (runs T42 and T43).
 
 11 Power
 ========

@@ -97,8 +97,8 @@ width = 3 * pitch + slice_width
 
 # Band strip height from the netlist's cell area. The band is the strip and
 # the four pockets less the keep-out, and holds the masters, the top's cells
-# grown by placement and the taps. The strip must also let an upright
-# level-1 master reach down from the core's top edge into its pocket. The
+# grown by placement and the taps. The strip must also hold the part of an
+# upright level-1 master that stands above its pocket. The
 # core top stays on the 2.16 um grid of rows and M4 tracks, so the master
 # pins sit on tracks, and of the heights on that grid the one nearest the
 # target is taken.
@@ -181,30 +181,40 @@ def pocket(index):
 # each other, their 534 pins shared a 3.64 um channel whose nets all left
 # over the masters on M6 (run T12), so the east bank's pins face the gap
 # to the next slice instead, which is open on every layer.
+# The masters stand on the pocket floors. Hung from the core's top edge,
+# they cut the strip into four, and every band net between the pieces had
+# only M6 over a stack (runs T36b to T39). On the floor they leave the top
+# of the strip whole on every layer, with rows above them (run T41).
 site = 0.054
 for pair, index in ((0, 0), (1, 2)):
     left, bottom, right, top = pocket(index)
     bank_width = level1[0].getMaster().getWidth() / dbu
-    bank_height = level1[0].getMaster().getHeight() / dbu
-    place(level1[2 * pair], snap_up(left, site), top - bank_height, "MY")
-    place(level1[2 * pair + 1], math.floor((right - bank_width) / site) * site, top - bank_height, "MY")
+    place(level1[2 * pair], snap_up(left, site), bottom, "MY")
+    place(level1[2 * pair + 1], math.floor((right - bank_width) / site) * site, bottom, "MY")
 left, bottom, right, top = pocket(3)
 for order, inst in enumerate(level2):
-    place(inst, snap_up(left, site), top - (order + 1) * inst.getMaster().getHeight() / dbu, "MY")
+    place(inst, snap_up(left, site), bottom + order * inst.getMaster().getHeight() / dbu, "MY")
 for order, inst in enumerate(adjacency):
     inst_width = inst.getMaster().getWidth() / dbu
     place(inst, math.floor((right - inst_width) / site) * site,
-          top - (order + 1) * inst.getMaster().getHeight() / dbu, "R0")
+          bottom + order * inst.getMaster().getHeight() / dbu, "R0")
+masters_top = max(inst.getBBox().yMax() for inst in level1 + level2 + adjacency) / dbu
+if masters_top > core_top:
+    raise SystemExit(f"floorplan: masters reach {masters_top:.2f} um, above the core's top edge at {core_top:.2f} um")
 
 # ---------------------------------------------------------------------------
 # Keep-out
 # ---------------------------------------------------------------------------
 
 # The monitor's keep-out stands in the pocket above u_slice1 from the north
-# edge down, with room on both sides for the clock branch's detour.
+# edge down. Band nets pass it by descending beside it into the pocket, so
+# it stands where the window to its west, inside the pocket, is as wide as
+# the one to its east, which takes in the gap to u_slice2. Centred in the
+# pocket, the west window alone overflowed (run T41).
 keepout_size = float(env["KEEPOUT_UM"])
 left, bottom, right, top = pocket(1)
-keepout_x = snap_up((left + right - keepout_size) / 2, site)
+gap = pitch - slice_width
+keepout_x = snap_up((left + right + gap - keepout_size) / 2, site)
 keepout = (to_dbu(keepout_x), to_dbu(height - keepout_size), to_dbu(keepout_x + keepout_size), to_dbu(height))
 odb.dbBlockage_create(block, *keepout)
 for layer in ("M1", "M2", "M3", "M4", "M5", "M6", "M7"):
@@ -260,8 +270,7 @@ def cut_rows(region):
 
 
 # No rows inside the slices' bounding boxes, in the gaps between slices
-# (plain channels), beside the masters that reach into the strip, or in the
-# keep-out.
+# (plain channels), beside the masters up to their top, or in the keep-out.
 halo = float(env["MACRO_HALO_UM"])
 for index in range(4):
     x = slice_x[index]
@@ -270,7 +279,7 @@ for index in range(4):
         cut_rows((to_dbu(x + slice_width), to_dbu(slice_y), to_dbu(x + pitch), to_dbu(slice_top)))
 for index in (0, 2, 3):
     left, bottom, right, top = pocket(index)
-    cut_rows((to_dbu(left - halo), to_dbu(bottom), to_dbu(right + halo), to_dbu(height)))
+    cut_rows((to_dbu(left - halo), to_dbu(bottom), to_dbu(right + halo), to_dbu(masters_top + halo)))
 cut_rows((keepout[0] - to_dbu(halo), keepout[1] - to_dbu(halo), keepout[2] + to_dbu(halo), keepout[3]))
 
 # Taps in a checkerboard, one every tap distance along each well, and at
@@ -344,7 +353,7 @@ for term in block.getBTerms():
     place_pin(term.getName(), slice_x[int(match.group(2))] + (box.xMin() + box.xMax()) / 2 / dbu, 0.0)
 
 # North: clk at the centre, then reset, liveness events, test and the
-# register port east of it. The keep-out ends about 10 um west of the
+# register port east of it. The keep-out ends about 6 um west of the
 # centre and takes the edge above it on M1 to M7, so no pin stands west.
 center = width / 2
 while not clear_of_straps(center):

@@ -111,10 +111,43 @@ utl::info FLW 28 "[llength $held] broadcast stage registers held over their slic
 
 # Each centre stage feeds the two stages on its side of the keep-out. Left
 # free, its registers spread along the band and its gated clock reached
-# 557 ps at one leaf. Each register is held midway between the two slice
-# pins of its field, or between the two clock pins for the injection
-# fields, in the eight rows above the stages.
-set centres 0
+# 557 ps at one leaf. Midway between its two slices stands a master stack,
+# and the centre's input bus comes from the master tables and the
+# sequencer beside the keep-out. Held over the stack, the centre took that
+# bus across it, and the strip's west edge of the east pair overflowed
+# (run T42). Its registers are therefore held beside the stack on the
+# keep-out's side, in the top sixteen rows, in the order of the midpoints
+# between their two slice pins, so that only the bus to the far slice
+# crosses the stack.
+set keepout_box ""
+set keepout_size [expr {round($::env(KEEPOUT_UM) * [$block getDbUnitsPerMicron])}]
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box getDX] == $keepout_size && [$box getDY] == $keepout_size} {
+        set keepout_box $box
+    }
+}
+if {$keepout_box eq ""} {
+    utl::error FLW 75 "place: keep-out blockage not found"
+}
+set keepout_middle [expr {([$keepout_box xMin] + [$keepout_box xMax]) / 2}]
+set stacks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst getMaster] ne $slice_master} {
+        lappend stacks [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+    }
+}
+set merged {}
+foreach stack [lsort -integer -index 0 $stacks] {
+    lassign $stack low high
+    if {[llength $merged] > 0 && $low - [lindex $merged end 1] < [ord::microns_to_dbu 12.0]} {
+        lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+    } else {
+        lappend merged [list $low $high]
+    }
+}
+set halo [ord::microns_to_dbu $::env(MACRO_HALO_UM)]
+set centre_sides {}
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     if {[$inst getPlacementStatus] ne "PLACED"
@@ -131,34 +164,53 @@ foreach inst [$block getInsts] {
         set pin_box [$pin getBBox]
         incr sum [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     }
-    set x [expr {$sum / 2 - [[$inst getMaster] getWidth] / 2}]
-    $inst setLocation $x [expr {$slice_top + (8 + $centres % 8) * $row_height}]
-    $inst setPlacementStatus FIRM
-    lappend held $inst
-    incr centres
+    dict lappend centre_sides $side [list [expr {$sum / 2}] $inst]
+}
+set centres 0
+dict for {side members} $centre_sides {
+    set members [lsort -integer -index 0 $members]
+    set middle [lindex $members [expr {[llength $members] / 2}] 0]
+    set stack ""
+    foreach span $merged {
+        if {[lindex $span 0] <= $middle && [lindex $span 1] >= $middle} {
+            set stack $span
+        }
+    }
+    if {$stack eq ""} {
+        utl::error FLW 112 "place: no master stack between the slices of broadcast centre $side"
+    }
+    if {$middle < $keepout_middle} {
+        set edge [expr {[lindex $stack 1] + $halo}]
+        set direction 1
+    } else {
+        set edge [expr {[lindex $stack 0] - $halo}]
+        set direction -1
+        set members [lreverse $members]
+    }
+    set index 0
+    foreach member $members {
+        set inst [lindex $member 1]
+        set width [[$inst getMaster] getWidth]
+        set column [expr {$index / 16}]
+        set x [expr {$direction > 0 ? $edge + $column * 2 * $width : $edge - ($column + 1) * 2 * $width}]
+        $inst setLocation $x [expr {[$core yMax] - (1 + $index % 16) * $row_height}]
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+        incr index
+        incr centres
+    }
 }
 if {$centres == 0} {
     utl::error FLW 36 "place: no broadcast centre register found"
 }
-utl::info FLW 37 "$centres broadcast centre registers held between their two slices"
+utl::info FLW 37 "$centres broadcast centre registers held beside the stacks between their two slices"
 
 # The master tables' read register takes the merged west level-1 word and
 # every east bank's word. Left free, its 130 registers spread across the
 # keep-out and their gated clock reached 586 ps (run T8). Each bit is held
 # at the mean x of the east SRAMs whose words reach it, in the eight rows
-# above the centres. Where that point lies over a pocket's SRAMs, the bit
-# goes to the pocket's west side instead, towards the west word.
-set keepout_x 0
-set keepout_size [expr {round($::env(KEEPOUT_UM) * [$block getDbUnitsPerMicron])}]
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {[$box getDX] == $keepout_size && [$box getDY] == $keepout_size} {
-        set keepout_x [$box xMax]
-    }
-}
-if {$keepout_x == 0} {
-    utl::error FLW 75 "place: keep-out blockage not found"
-}
+# below the centres.
+set keepout_x [$keepout_box xMax]
 set east_srams {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -177,20 +229,7 @@ proc read_register_x {bit srams} {
             incr count
         }
     }
-    set x [expr {$sum / $count}]
-    foreach sram $srams {
-        lassign $sram centre bits low high
-        if {$x >= $low && $x <= $high} {
-            set west $low
-            foreach other $srams {
-                if {[lindex $other 3] >= $west - [ord::microns_to_dbu 12.0] && [lindex $other 2] < $west} {
-                    set west [lindex $other 2]
-                }
-            }
-            return [list $west west]
-        }
-    }
-    return [list $x centre]
+    return [expr {$sum / $count}]
 }
 set read_groups {}
 foreach inst [$block getInsts] {
@@ -205,19 +244,14 @@ foreach inst [$block getInsts] {
     dict lappend read_groups [read_register_x $bit $east_srams] $inst
 }
 set read_held 0
-dict for {target members} $read_groups {
-    lassign $target x side
+dict for {x members} $read_groups {
     set columns [expr {([llength $members] + 7) / 8}]
     set index 0
     foreach inst $members {
         set width [[$inst getMaster] getWidth]
         set column [expr {$index / 8}]
-        if {$side eq "west"} {
-            set inst_x [expr {$x - ($column + 1) * 2 * $width}]
-        } else {
-            set inst_x [expr {$x + ($column - $columns / 2) * 2 * $width}]
-        }
-        $inst setLocation $inst_x [expr {$slice_top + (16 + $index % 8) * $row_height}]
+        set inst_x [expr {$x + ($column - $columns / 2) * 2 * $width}]
+        $inst setLocation $inst_x [expr {[$core yMax] - (9 + $index % 8) * $row_height}]
         $inst setPlacementStatus FIRM
         lappend held $inst
         incr index

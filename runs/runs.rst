@@ -115,6 +115,10 @@ typical-only, are estimates.
    T38c top, placement           f237a6c+  -333.7    -5,946.4   +57.6      -         -       58.0% band
    T38d top, global route        f237a6c+  -761.5    -          -292.5     14,531    -       55.9% band
    T39  top, global route        f237a6c+  -684.7    -          -212.1     11,310    -       55.7% band
+   T40  top, global route        f237a6c+  -855.0    -          -78.8      13,848    -       55.9% band
+   T41  top, global route        f237a6c+  -1,124.7  -          -193.4     5,026     -       55.6% band
+   T42  top, global route        f237a6c+  -621.9    -          -92.6      1,201     -       55.6% band
+   T43  top, global route        f237a6c+  -665.7    -          -186.3     1,136     -       55.3% band
    ===  =======================  ========  ========  =========  =========  ========  ======  =================
 
 The records are :doc:`p1_slice_place`, :doc:`p2_slice_congestion`,
@@ -212,3 +216,8 @@ clocks, and T38b, T38d and T39 the first global route's slack and
 overflow before repair (hold at FF); their area column is the band's
 utilization at placement, T37's after the global route. None of their changes was
 committed. Their record is :doc:`t36b_top_routed`.
+T40 to T43 give the first global route's slack and overflow before repair
+(hold at FF), and their area column is the band's utilization at
+placement. T40's unit holds were not committed; T41 to T43 changed the
+floorplan, and T43 ran the scripts as committed. Their record is
+:doc:`t42_top_masters`.

@@ -119,6 +119,7 @@ typical-only, are estimates.
    T41  top, global route        f237a6c+  -1,124.7  -          -193.4     5,026     -       55.6% band
    T42  top, global route        f237a6c+  -621.9    -          -92.6      1,201     -       55.6% band
    T43  top, global route        f237a6c+  -665.7    -          -186.3     1,136     -       55.3% band
+   T44  top, global route        f237a6c+  -571.3    -          -61.2      2,601     -       55.8% band
    ===  =======================  ========  ========  =========  =========  ========  ======  =================
 
 The records are :doc:`p1_slice_place`, :doc:`p2_slice_congestion`,
@@ -216,8 +217,8 @@ clocks, and T38b, T38d and T39 the first global route's slack and
 overflow before repair (hold at FF); their area column is the band's
 utilization at placement, T37's after the global route. None of their changes was
 committed. Their record is :doc:`t36b_top_routed`.
-T40 to T43 give the first global route's slack and overflow before repair
+T40 to T44 give the first global route's slack and overflow before repair
 (hold at FF), and their area column is the band's utilization at
-placement. T40's unit holds were not committed; T41 to T43 changed the
-floorplan, and T43 ran the scripts as committed. Their record is
+placement. T40's unit holds and T44's RTL were not committed; T41 to T43
+changed the floorplan, and T43 and T44 ran the scripts as committed. Their record is
 :doc:`t42_top_masters`.

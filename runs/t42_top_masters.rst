@@ -106,6 +106,29 @@ ranges named (the sums fall a few short of the router's totals).
    T43     193         19          185                       727
    ======  ==========  ==========  ========================  ==========
 
+T42's repaired global route overflowed by 1,706, against 5,915 for T36b's,
+at -387.8 ps of setup on the global route's estimate.
+
+T44 ran the committed scripts with the RTL of T37, a register copy of the
+band reset for each unit and two other cycle-neutral changes, which passed
+the bench, coverage, mutants, equivalence and crossings in that run. Its
+tree met setup on ideal placement parasitics (+10.2 ps, T43 -36.4 ps),
+but its first placement put the liveness vector west of the keep-out and
+the master tables east of the east pair, and the first route overflowed
+by 2,601, 1,589 of it over the east pair, where the master codeword now
+crossed. The units' arrangement still follows the first placement, so
+the RTL change was not committed.
+
+.. table:: T44 against T43, first global route
+
+   ======  =========  ============  ========  =========  ========  ========
+   Run     Placed WL  Placed slack  Tree WNS  Route WNS  Overflow  East pair
+           (um)       (ps)          (ps)      (ps)
+   ======  =========  ============  ========  =========  ========  ========
+   T43     479,281    -30.5         -36.4     -665.7     1,136     19
+   T44     505,682    +0.4          +10.2     -571.3     2,601     1,589
+   ======  =========  ============  ========  =========  ========  ========
+
 3. Changes kept
 ---------------
 
@@ -119,7 +142,6 @@ these scripts as committed.
 4. Not checked
 --------------
 
-T40 to T42 were stopped after the first global route. The global route's
-repair, the detailed route and sign-off of T43 are recorded in the table
-of runs when they end. The band reset, which one register sends to every
-band register, is unchanged.
+T40, T41 and T44 were stopped after the first global route and T42 after
+its repaired global route. The band reset, which one register sends to
+every band register, is unchanged in the committed RTL.

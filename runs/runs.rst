@@ -118,8 +118,10 @@ typical-only, are estimates.
    T40  top, global route        f237a6c+  -855.0    -          -78.8      13,848    -       55.9% band
    T41  top, global route        f237a6c+  -1,124.7  -          -193.4     5,026     -       55.6% band
    T42  top, global route        f237a6c+  -621.9    -          -92.6      1,201     -       55.6% band
-   T43  top, global route        f237a6c+  -665.7    -          -186.3     1,136     -       55.3% band
-   T44  top, global route        f237a6c+  -571.3    -          -61.2      2,601     -       55.8% band
+   T43  top, global route        746fc5f   -665.7    -          -186.3     1,136     -       55.3% band
+   T44  top, global route        746fc5f+  -571.3    -          -61.2      2,601     -       55.8% band
+   T43  top, sign-off            746fc5f   -525.2    -380,890   -132.6     1,187     1,060   58.0% band
+        (no ECO stage)
    ===  =======================  ========  ========  =========  =========  ========  ======  =================
 
 The records are :doc:`p1_slice_place`, :doc:`p2_slice_congestion`,
@@ -221,4 +223,8 @@ T40 to T44 give the first global route's slack and overflow before repair
 (hold at FF), and their area column is the band's utilization at
 placement. T40's unit holds and T44's RTL were not committed; T41 to T43
 changed the floorplan, and T43 and T44 ran the scripts as committed. Their record is
-:doc:`t42_top_masters`.
+:doc:`t42_top_masters`. The second T43 row gives sign-off's slack of the
+routed engine with the views of P19 (hold at its worst corner, FF), the
+flat setup TNS, its global route's overflow after repair, its deck's
+markers counted as for T36b and the band's routed utilization; T43 is the
+engine's recorded run.

@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. t42_top_masters.rst : band masters on the pocket floors, runs T40 to T43
+.. t42_top_masters.rst : band masters on the pocket floors, runs T40 to T44
 .. ===========================================================================
 
 ==============================================
-T40 to T43: band masters on the pocket floors
+T40 to T44: band masters on the pocket floors
 ==============================================
 
 The engine's global route overflowed over the master stacks in every run
@@ -139,9 +139,73 @@ the stack between their slices on the keep-out's side, and the master read
 register at the mean x of its SRAMs, both in the strip's top rows. T43 ran
 these scripts as committed.
 
-4. Not checked
+4. T43 routed and signed off
+----------------------------
+
+T43's repaired global route overflowed by 1,187 (T36b 5,915). It was
+routed in detail on twelve threads, filled, written to GDS with P19's
+slice layout and signed off with ``--record`` (every check but lvs), and
+flat timing was run with P19's netlist and parasitics. The router ended
+its eleven rounds with a tenth of T36b's markers, in half the time::
+
+   router markers     482
+   detailed route     4608 s
+
+Of the 482, 224 lie at the west pair, 91 at the east pair and 71 beside
+the keep-out. Sign-off's last line::
+
+   SIGNOFF PARTIAL nhe_top (not signed off): 20 passed; open: macros,
+   routing, ir, drc, slack, clocks, electrical, levels; not applicable:
+   frozen, antenna, rebuilt, faults, record; not run: lvs
+
+The routing is now far cleaner, but timing is not better. The worst setup
+path runs from the west broadcast centre, whose gated clock comes late,
+through the injection mask into the stage above ``u_slice0``::
+
+   setup/func/SS  -0.52514 ns (at least 0),
+   u_bc_pipe.g_centre[0].inj_b_enable_q$_DFF_P_/QN to
+   u_bc_pipe.g_slice[0].wr_data_q[125]$_DFF_P_/D; 1870 of 9818 endpoints
+   miss, by 380 ns in all
+
+The figures are compared below, sign-off's at SS unless named and flat
+timing's with P19's netlist and parasitics.
+
+.. table:: T36b against T43, routed, with P19's views
+
+   ==============================================  ===================  ===================
+   Figure                                          T36b                 T43
+   ==============================================  ===================  ===================
+   Router markers at sign-off (shorts)             5,899 (2,322)        499 (223)
+   Deck markers in judged rules, sampled windows   846                  141
+   Setup WNS, TNS                                  -504.6 ps, -251.6 ns -525.2 ps, -380.9 ns
+   Setup at FF                                     +108.8 ps            -32.5 ps
+   Hold at SS, FF                                  -110.7, -122.5 ps    -137.1, -132.6 ps
+   Slew pins over at SS, TT, FF                    802, 216, 112        741, 169, 77
+   Capacitance                                     1 output over        met
+   Port-register skew                              94.0 ps              107.7 ps
+   Flat insertion                                  645.4 ps             618.3 ps
+   Flat skew at SS, FF                             283.7, 182.7 ps      257.4, 172.4 ps
+   Tap arrivals at SS, FF                          2.0, 1.8 ps          2.9, 2.7 ps
+   Keep-out nets (own check)                       3                    0
+   Band utilization, routed (own check)            58.2%                58.0%
+   ==============================================  ===================  ===================
+
+The deck ran on 224 of the die's 1,120 windows in both runs. The flat
+insertion is now set by the master write register west of the keep-out
+(``u_master_tables.write_low_q[108]``), and the skew by a slice's level-1
+SRAM clock pin against that register. Hold misses are on scan paths into
+the broadcast stage above ``u_slice1``; the engine's ECO stage was not run.
+The port-register skew is set by the stage above ``u_slice1``
+(``u_bc_pipe.g_slice[1].wr_addr_q[2]`` at 567.8 ps against a mean of
+460.1 ps).
+
+5. Not checked
 --------------
 
 T40, T41 and T44 were stopped after the first global route and T42 after
-its repaired global route. The band reset, which one register sends to
-every band register, is unchanged in the committed RTL.
+its repaired global route. T43's lvs was not run (it does not fit this
+machine). The band reset, which one register sends to every band
+register, is unchanged in the committed RTL. Of T43's 380 ns of setup
+at SS, 270.6 ns lie on the 1,056 liveness vector endpoints, and 265.5 ns
+start at the register port's write data (``u_reg_cdc.cmd_wdata_q``); the
+band reset starts only 3.9 ns of it. That path was not read further.

@@ -10,7 +10,7 @@ copy of the tables; the top holds the register port, the update
 sequencer, the liveness master, the master copies and the broadcast bus.
 The target is ASAP7 at 1.0 GHz, about 110,000 placed cells and 40 SRAMs.
 
-![Routed engine, run T36b](runs/images/top_route_t36b.png)
+![Routed engine, run T43](runs/images/top_route_t43.png)
 
 The design is **not signed off**. Both levels are routed to GDS. The
 slice (run P19) meets setup and hold at every corner (+22.1 ps, +6.9 ps)
@@ -27,42 +27,36 @@ misses but lost setup and hold (run P15), and moving late word gates up
 the tree met the clock-pin slew but cost setup and routing (runs P16 and
 P17); neither was kept.
 
-The engine (run T36b, the committed flow and RTL) is routed on a
-congested global route. Each band clock gate is copied for every run of
-its registers along the strip, band leaf trees are cut at every master and
-the keep-out, each band SRAM clock pin has a driver in the nearest row fed
-from an ungated band tree buffer, a tree buffer that the legalizer set
-across a master goes back among its registers, the request inputs get port
-buffers once the band is placed, and the global-route stage repairs slew
-and setup before the detailed route. Setup is -504.6 ps at SS on the
-master read path, and most of its total (-240.5 ns) lies on the liveness
-vector, which the single band reset register reaches late from the band's
-west end; hold is -122.5 ps at FF on scan paths into a broadcast stage.
-Against run T35 (the RTL before commit f237a6c, with the same flow),
-T36b's router left 5,899 markers instead of 7,318 and its deck 2,188
-instead of 2,565, with fewer slew misses (802 pins at SS against 1,055),
-but its placement clocks the broadcast centre later: flat insertion 645.4
-ps (T35 561.7, target 595), skew 283.7 ps (208.7) and a port-register
-skew of 94.0 ps that T35 met. The ECO stage has not been run on the
-engine: its repair and second full route do not fit a session after the
-first route (2.5 h on ten threads), and an ECO route that keeps the
-untouched wires did not end its incremental global route in 70 minutes
-(record of T34). A register copy of the band reset for each unit, with
-two other cycle-neutral RTL changes, passed the bench but moved the
-band's units across the keep-out in the first placement, and no holds of
-the liveness vector brought the global route back to T36b's overflow
-(runs T37 to T38d, not committed), and holding the band reset register
-alone at the band's middle tripled the first global route's overflow
-(run T39). The band's placement is unstable under small changes (runs T13
-to T39), so the engine's stages run on a fixed
-five threads and its detailed route on ten. Its cells can stand only in
-the strip less the master stacks and the keep-out, and its traffic passes
-three narrow places, M6 over each master pair and the keep-out's side
-windows (runs T21 and T22); 3,647 of the router's markers lie over the
-east master pair. Sign-off's LVS of the engine does not fit this machine:
-with 40 GB of swap behind it, it reached 70.6 GB and was stopped, and
-under 40 and 44 GB limits it stopped on its own memory error (runs T35 and T36b). Its
-macro check reads the band SRAMs in the slices' notches as overlaps,
+The engine (run T43, the committed flow and RTL) stands its band masters
+on the floors of the slices' pockets, so the top of the band strip runs
+whole over them. Hung from the core's top edge, as up to run T39, they cut
+the strip into four pieces, every band net between pieces crossed a stack
+on M6 at the strip's height, and the overflow there moved threefold with
+small changes of the netlist. With the masters on the floors, the keep-out
+placed so that its two side windows are equally wide, and each broadcast
+centre beside its stack on the keep-out's side, the first global route
+overflows by 1,136 against 3,742, the detailed route leaves 482 markers
+against 5,674 (4,608 s on twelve threads against 8,821 s on ten), and sign-off reads 499 router markers
+against 5,899 (runs T43 and T36b, record `runs/t42_top_masters.rst`).
+Its keep-out is empty and its band stands at 58.0%. Timing is not better:
+setup is -525.2 ps at SS from the west broadcast centre, whose gated clock
+comes late, and 270.6 ns of the -380 ns total lies on the liveness vector,
+reached from the register port's write data; setup misses by -32.5 ps at
+FF; hold is -132.6 ps at FF on scan paths in the broadcast stage above
+`u_slice1`. Flat insertion is 618.3 ps (target 595), skew 257.4 ps, and
+the port-register skew 107.7 ps. The ECO stage has not been run on the
+engine: its repair and second full route did not fit a session, and an ECO
+route that keeps the untouched wires did not end its incremental global
+route in 70 minutes (record of T34). A register copy of the band reset
+for each unit, with two other cycle-neutral RTL changes, passed the bench
+and met setup on the engine's tree at placement, but its first placement
+swapped the liveness vector and the master tables across the keep-out
+(run T44, not committed): the units' arrangement still follows the first
+placement. The engine's stages run on a fixed thread count, so a run
+repeats. Sign-off's LVS of the engine does not fit this machine: with 40
+GB of swap behind it, it reached 70.6 GB and was stopped, and under 40
+and 44 GB limits it stopped on its own memory error (runs T35 and T36b).
+Its macro check reads the band SRAMs in the slices' notches as overlaps,
 because the kit has no overlap layer to describe a notched partition;
 `scripts/check_floorplan.py` checks the macros against each slice's solid
 area instead. The engine's static drop figure is set by the node at which
@@ -89,15 +83,15 @@ them (records in `runs/`).
 |------------------------------------------|--------------------|---------------------|-----|
 | Sustained lookup rate, one engine        | 3.99 per ns or more | 4.0 per ns          | bench test=workload (signoff bench) |
 | Latency, request to result               | 14 cycles, fixed   | checked on every result | bench, every run |
-| Setup and hold, flat, SS and FF          | met                | flat: -504.6 ps setup (SS, master read path; the band reset into the liveness vector carries most of the total; no repair on routed wires), -122.5 ps hold (FF, scan paths into a broadcast stage; -110.7 ps at SS); slice alone +22.1 ps setup, +6.9 ps hold | T36b with P19, P19 |
-| H-tree tap arrivals                      | within 10 ps       | 2.0 ps at SS, 1.8 ps at FF, flat, extracted | T36b with P19 |
-| Insertion delay                          | 595 ps or less     | 645.4 ps at SS, flat, at the broadcast centre west of the keep-out (561.7 ps in T35, with the RTL before f237a6c) | T36b with P19, T35 |
-| Skew across the hierarchy                | 100 ps or less     | 283.7 ps at SS, 182.7 ps at FF, flat, SRAMs included (a slice's level-1 SRAM against the broadcast centre's registers) | T36b with P19 |
-| Hold buffers                             | under 8% of cell area | slice 4.33%, engine 0.23% | P19, T36b |
-| SLVT cells                               | 25% or less        | 0% at both levels   | P19, T36b |
-| Static IR drop per rail                  | 3% (0.5% slice, 2.5% top) | slice 0.27% VDD, 0.28% VSS; engine 6.27% VDD, 7.51% VSS at the node that the analysis gives each slice's supply (2.42% VSS with the slices' current entering along their straps, a diagnostic run) | P19, T36b, record of T9's drop |
+| Setup and hold, flat, SS and FF          | met                | flat: -525.2 ps setup at SS (broadcast centre west of the keep-out; 270.6 ns of the total on the liveness vector from the register port's write data; no repair on routed wires), -32.5 ps at FF, -132.6 ps hold (FF, scan paths in a broadcast stage; -137.1 ps at SS); slice alone +22.1 ps setup, +6.9 ps hold | T43 with P19, P19 |
+| H-tree tap arrivals                      | within 10 ps       | 2.9 ps at SS, 2.7 ps at FF, flat, extracted | T43 with P19 |
+| Insertion delay                          | 595 ps or less     | 618.3 ps at SS, flat, at the master write register west of the keep-out (645.4 ps in T36b) | T43 with P19, T36b |
+| Skew across the hierarchy                | 100 ps or less     | 257.4 ps at SS, 172.4 ps at FF, flat, SRAMs included (a slice's level-1 SRAM against band registers west of the keep-out) | T43 with P19 |
+| Hold buffers                             | under 8% of cell area | slice 4.33%, engine 0.23% | P19, T43 |
+| SLVT cells                               | 25% or less        | 0% at both levels   | P19, T43 |
+| Static IR drop per rail                  | 3% (0.5% slice, 2.5% top) | slice 0.27% VDD, 0.28% VSS; engine 6.27% VDD, 7.52% VSS at the node that the analysis gives each slice's supply (2.42% VSS with the slices' current entering along their straps, a diagnostic run) | P19, T43, record of T9's drop |
 | Slice utilization                        | 52%                | 51.0% (routed)      | P19 |
-| Band utilization                         | 55%                | 58.2% (routed)      | T36b |
+| Band utilization                         | 55%                | 58.0% (routed, within the floorplan check's 3 points) | T43 |
 
 ## Using the repository
 

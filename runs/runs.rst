@@ -122,6 +122,8 @@ typical-only, are estimates.
    T44  top, global route        746fc5f+  -571.3    -          -61.2      2,601     -       55.8% band
    T43  top, sign-off            746fc5f   -525.2    -380,890   -132.6     1,187     1,060   58.0% band
         (no ECO stage)
+   P20  slice, ECO and LVT       7963ab2+  +15.4     -          +9.2       141       114     -
+        swaps (sign-off not run)
    ===  =======================  ========  ========  =========  =========  ========  ======  =================
 
 The records are :doc:`p1_slice_place`, :doc:`p2_slice_congestion`,
@@ -228,3 +230,8 @@ routed engine with the views of P19 (hold at its worst corner, FF), the
 flat setup TNS, its global route's overflow after repair, its deck's
 markers counted as for T36b and the band's routed utilization; T43 is the
 engine's recorded run.
+P20 gives the threshold-voltage stage's own slack estimate on extracted
+wires, its global route's overflow after the slew repair and its ECO
+route's markers; sign-off was not run, and its flow changes were not
+committed. Its record is :doc:`p20_slice_clocks`, which also gives the
+tree-stage trials.

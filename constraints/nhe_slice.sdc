@@ -72,14 +72,19 @@ set_load 10 [get_ports err_*]
 # the slice, and error outputs go to its collect register. The band keeps
 # 300 ps on each side for clock-to-output or setup, its wire to our north
 # pins and 30 ps of skew between its local tree and our insertion:
-#   bc_*, rst_n  300 (slice keeps 670 to its input registers)
+#   bc_*         300 (slice keeps 670 to its input registers)
 #   err_*        300 (slice keeps 670 from its output registers)
+# The reset copy stands in that stage too but drives only the stage's
+# control and our pin, so it is allowed 200. rst_n also gates req_ready,
+# which leaves 1000 - 30 - 200 - 550 = 220 for that path across the slice:
+#   rst_n        200 (slice keeps 770 to its registers)
 # Scan ports take 40% of the period in every mode, and every port does so
 # in shift.
 set outside    [at_mean_arrival clk]
 set request_in [get_ports {req_valid req_ptr[*] req_hash[*] req_tag[*]}]
 set result_out [get_ports {req_ready res_valid res_adj[*] res_tag[*] res_status[*]}]
-set band_in    [get_ports {rst_n bc_*}]
+set band_in    [get_ports bc_*]
+set reset_in   [get_ports rst_n]
 set band_out   [get_ports err_*]
 set scan_in    [get_ports {scan_en scan_in[*]}]
 set scan_out   [get_ports scan_out[*]]
@@ -89,10 +94,12 @@ if {$shift} {
     set request_delay $scan_delay
     set result_delay  $scan_delay
     set band_delay    $scan_delay
+    set reset_delay   $scan_delay
 } else {
     set request_delay 450
     set result_delay  550
     set band_delay    300
+    set reset_delay   200
 }
 
 # Lookup request and result, south edge
@@ -104,6 +111,8 @@ set_output_delay {*}$outside -min 0              $result_out
 # Broadcast bus, reset and error report, north edge
 set_input_delay  {*}$outside -max $band_delay $band_in
 set_input_delay  {*}$outside -min 0           $band_in
+set_input_delay  {*}$outside -max $reset_delay $reset_in
+set_input_delay  {*}$outside -min 0            $reset_in
 set_output_delay {*}$outside -max $band_delay $band_out
 set_output_delay {*}$outside -min 0           $band_out
 

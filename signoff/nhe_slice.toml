@@ -60,11 +60,18 @@ name      = ["res*"]
 modes     = ["func"]
 output_ns = [0.0, 0.550]
 
-# Broadcast bus and reset from the band register above the slice
+# Broadcast bus and reset from the band registers above the slice; the
+# reset copy drives only that stage and the slice pin, and also gates
+# req_ready across the slice
 [[timing.port]]
-name     = ["bc_*", "rst_n"]
+name     = ["bc_*"]
 modes    = ["func"]
 input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name     = ["rst_n"]
+modes    = ["func"]
+input_ns = [0.0, 0.200]
 
 # Error report to the band's collect register
 [[timing.port]]

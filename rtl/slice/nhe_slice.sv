@@ -102,18 +102,26 @@ module nhe_slice
   logic [LATENCY:1][11:0]  tag;
   logic [LATENCY-1:5][1:0] status;
 
+  logic ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
-      req_ready <= 1'b0;
+      ready <= 1'b0;
     else
-      req_ready <= !stall;
+      ready <= !stall;
   end
+
+  // The ready register clears only at the end of the first reset cycle, so
+  // the port is gated with rst_n to refuse a request in that cycle too.
+  // Inside the slice the handshake uses the register, since the reset clears
+  // what that request would load.
+  assign req_ready = ready && rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       valid <= '0;
     else
-      valid <= {valid[LATENCY-1:1], req_valid && req_ready};
+      valid <= {valid[LATENCY-1:1], req_valid && ready};
   end
 
   always_ff @(posedge clk) begin
@@ -166,7 +174,7 @@ module nhe_slice
   logic [1:0][L1_CODE-1:0] l1_write_data;
 
   for (genvar p = 0; p < 2; p++) begin : g_l1_copy
-    assign l1_read_next[p]  = req_valid && req_ready && req_ptr[9] == 1'(p);
+    assign l1_read_next[p]  = req_valid && ready && req_ptr[9] == 1'(p);
     assign l1_write_next[p] = bc_wr_valid && (bc_wr_table == TABLE_ALL
                                            || (bc_wr_table == TABLE_L1 && bc_wr_addr[9] == 1'(p)));
 

@@ -322,8 +322,9 @@ module nhe_master_tables
 
   // Correction
   nhe_secded_correct #(
-    .DATA (L1_DATA),
-    .CODE (L1_CODE)
+    .DATA      (L1_DATA),
+    .CODE      (L1_CODE),
+    .KEEP_DATA (1'b1)
   ) u_l1_correct (
     .stored        (raw_q[L1_DATA-1:0]),
     .syndrome      (l1_syndrome_q),
@@ -334,8 +335,9 @@ module nhe_master_tables
   );
 
   nhe_secded_correct #(
-    .DATA (L2_DATA),
-    .CODE (L2_CODE)
+    .DATA      (L2_DATA),
+    .CODE      (L2_CODE),
+    .KEEP_DATA (1'b1)
   ) u_l2_correct (
     .stored        (raw_q[L2_DATA-1:0]),
     .syndrome      (l2_syndrome_q),
@@ -346,8 +348,9 @@ module nhe_master_tables
   );
 
   nhe_secded_correct #(
-    .DATA (ADJ_DATA),
-    .CODE (ADJ_CODE)
+    .DATA      (ADJ_DATA),
+    .CODE      (ADJ_CODE),
+    .KEEP_DATA (1'b1)
   ) u_adj_correct (
     .stored        (raw_q[ADJ_DATA-1:0]),
     .syndrome      (adj_syndrome_q),

@@ -75,9 +75,10 @@ set_load 10 [get_ports err_*]
 #   bc_*         300 (slice keeps 670 to its input registers)
 #   err_*        300 (slice keeps 670 from its output registers)
 # The reset copy stands in that stage too but drives only the stage's
-# control and our pin, so it is allowed 200. rst_n also gates req_ready,
-# which leaves 1000 - 30 - 200 - 550 = 220 for that path across the slice:
-#   rst_n        200 (slice keeps 770 to its registers)
+# control and our pin, about 60 of clock-to-output and 30 of wire at SS,
+# so it is allowed 150 with the 30 of skew. rst_n also gates req_ready,
+# which leaves 1000 - 30 - 150 - 550 = 270 for that path across the slice:
+#   rst_n        150 (slice keeps 820 to its registers)
 # Scan ports take 40% of the period in every mode, and every port does so
 # in shift.
 set outside    [at_mean_arrival clk]
@@ -99,7 +100,7 @@ if {$shift} {
     set request_delay 450
     set result_delay  550
     set band_delay    300
-    set reset_delay   200
+    set reset_delay   150
 }
 
 # Lookup request and result, south edge

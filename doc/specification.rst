@@ -944,9 +944,10 @@ results pass a port buffer and about 3 um of wire in the top, allowed 50 ps.
 The bus, reset and error report connect to band registers above the slice,
 which keep 300 ps on each side for their clock-to-output time or setup, the
 wire to the north pins and the band-to-slice skew of section 9.4. The
-reset copy drives only its own stage and the slice pin, so it is allowed
-200 ps. The slice gates ``req_ready`` with ``rst_n``, which leaves 220 ps
-for that path across the slice (1,000 less 30 of uncertainty, 200 and 550).
+reset copy drives only its own stage and the slice pin, about 60 ps of
+clock-to-output time and 30 ps of wire at SS, so it is allowed 150 ps with
+the skew. The slice gates ``req_ready`` with ``rst_n``, which leaves 270 ps
+for that path across the slice (1,000 less 30 of uncertainty, 150 and 550).
 The budgets are listed below, and every minimum delay is 0, so that data at a
 slice port may change at the mean clock arrival and not before.
 
@@ -959,7 +960,7 @@ slice port may change at the mean clock arrival and not before.
    ``req_ready``, ``res_*``    550 ps output delay        500 + 50
    ``bc_*``                    300 ps input delay         band side, 670 ps left
                                                           to the slice
-   ``rst_n``                   200 ps input delay         band side, 770 ps left
+   ``rst_n``                   150 ps input delay         band side, 820 ps left
                                                           to the slice
    ``err_*``                   300 ps output delay        band side, 670 ps left
                                                           to the slice

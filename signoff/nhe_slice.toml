@@ -71,7 +71,7 @@ input_ns = [0.0, 0.300]
 [[timing.port]]
 name     = ["rst_n"]
 modes    = ["func"]
-input_ns = [0.0, 0.200]
+input_ns = [0.0, 0.150]
 
 # Error report to the band's collect register
 [[timing.port]]

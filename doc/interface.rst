@@ -108,8 +108,8 @@ four-phase handshake:
    For a read, ``reg_rdata`` is valid from that cycle until ``reg_ack``
    falls.
 3. The requester lowers ``reg_req``.
-4. The engine lowers ``reg_ack`` one ``reg_clk`` cycle after it samples
-   ``reg_req`` low.
+4. The engine lowers ``reg_ack`` at the edge that samples ``reg_req`` low
+   (``reg_req`` low in ``reg_clk`` cycle m, ``reg_ack`` low from cycle m+1).
 
 The requester may raise ``reg_req`` again in the cycle after it samples
 ``reg_ack`` low. The engine starts a transfer only when its internal
@@ -134,7 +134,10 @@ The clock, reset and test ports are listed below.
    ``scan_out``            out   9      scan outputs, same split
    ======================  ====  =====  ==========================================
 
-``scan_en`` and ``scan_mode`` are held low in functional operation.
+``scan_en`` and ``scan_mode`` are held low in functional operation. In
+capture mode (``scan_en`` low, ``scan_mode`` high) the engine works as in
+functional operation, with each reset bypassing its synchronizer, so
+``reqN_ready`` rises in cycle r+262 (section 7.1).
 ``scan_out`` carries chain data only while ``scan_en`` is high, and its value
 is undefined and must not be sampled in functional operation.
 
@@ -227,8 +230,12 @@ gives the same result as a clean one and is reported (section 4.2).
 Each slice and the top hold a liveness vector of ``LIVE_GROUPS`` bits, all
 zero (down) after core reset. ``LIVE_GROUPS`` is 512 or 1,024 (the
 ``CONFIG`` register gives it). A group index in a level-1 word is taken
-modulo ``LIVE_GROUPS``. Events on ``live_*`` are ignored while the core is
-in reset or initialising, so every group is down when lookups start.
+modulo ``LIVE_GROUPS``. With R the cycle in which ``reqN_ready`` rises at
+the end of initialisation (section 7.1), an event given in cycle R-5 or later
+is applied and one given earlier is ignored, so a group can already be up for
+the first lookups. The boundary lies before R because the liveness master
+takes events once the sequencer has finished, four cycles before the end of
+the stall reaches the ports.
 
 4 Error protection
 ==================
@@ -288,8 +295,11 @@ and sets the slice's sticky lost flag (STATUS, section 6).
 
 The top keeps a repair queue of four entries. Each slice's reports wait in
 a slot of one report at the top, and the top takes one report per cycle
-from the four slots, round robin. A report that reaches a full slot is
-lost and sets that slice's lost flag (STATUS). Every report taken is
+from the four slots, round robin, taking the first occupied slot at or after
+the one that follows the slot last taken. A report can be taken in the cycle
+in which it reaches its slot. One that reaches a slot still holding an
+earlier report is lost, even when that report is taken in the same cycle,
+and sets that slice's lost flag (STATUS). Every report taken is
 counted in ``CNT_CORR`` or ``CNT_UNCORR``. A report taken is dropped, and
 counted in ``CNT_DROP``, when it matches an entry in the queue, the repair
 now running, or an entry marked hard, or when the queue is full. A dropped
@@ -303,16 +313,18 @@ word is uncorrectable, nothing is written and no bubble is made,
 
 A repair is running from the cycle that it leaves the queue until its write
 has landed in the slices (section 5.1) and the drain time ``DRAIN`` has
-passed after that. A repair that met an uncorrectable master word runs
-until ``DRAIN`` cycles after the master read. From the end of the running
-time, the entry is watched for ``HARD_WINDOW`` = 1,024 cycles. The top
-watches the four most recent repairs, and a fifth replaces the oldest. A
-report on a watched entry within its window marks the entry hard:
+passed after that. A repair that meets an uncorrectable master word stops
+running when that word has been decoded (about six cycles after it leaves
+the queue), so the next report on the entry marks it hard. From the end of
+the running time, the entry is watched for ``HARD_WINDOW`` = 1,024 cycles.
+The top watches the four most recent repairs, and a fifth replaces the
+oldest. A report on a watched entry within its window marks the entry hard:
 ``CNT_HARD`` counts it (not ``CNT_DROP``), ``HARD_LOG`` holds it, the report
 is not repaired, and later reports on the entry are dropped. The top holds
 four hard entries. A fifth hard entry is only counted, neither logged nor
-held, so its later reports are repaired again. A software write of an entry
-clears its hard mark and its watch, and so does core reset.
+held, and its watch ends, so its next report is repaired again. A software
+write of an entry clears its hard mark, which frees its place among the
+four, and its watch. Core reset clears every mark and watch.
 
 A lookup that read a word before the repair's write reports it at most 9
 cycles after the landing (6 cycles, and 3 more while the other slices'
@@ -347,10 +359,12 @@ pending write.
 The sequencer carries out one command (table write, readback) or repair at
 a time, and starts the next one only after the drain time ``DRAIN`` has
 passed after the previous one's landing. A readback is a command like a
-write and takes its turn in the same way. ``DRAIN`` is at least 17 cycles, the engine's 14 ranks and
-the three broadcast stages, so an entry that a pointer rewrite has freed is
-rewritten only after every lookup that could still read it has left the
-engine.
+write and takes its turn in the same way. A readback has no landing, so the
+next operation does not wait for a drain after it. ``DRAIN`` is at least 17
+cycles, the engine's 14 ranks and the three broadcast stages, so an entry
+that a pointer rewrite has freed is rewritten only after every lookup that
+could still read it has left the engine. A ``DRAIN`` write applies from the
+next landing, and a drain under way keeps its length.
 
 5.2 Two-phase updates
 ---------------------
@@ -413,7 +427,8 @@ Requests that meet on one entry or resource are resolved as listed below.
 Registers are 32 bits wide at byte addresses. Reads of unlisted addresses
 return zero and writes to them are ignored; both are acknowledged. All
 registers are reset by the core reset ``rst_n``. Writes to read-only
-registers are ignored.
+registers are ignored. Bits outside the listed fields, and every bit of a
+write-only register, read 0, and writes to them are ignored.
 
 .. table:: Register map
 
@@ -431,12 +446,12 @@ registers are ignored.
    0x0010   DATA0        RW    staging data bits 31:0
    0x0014   DATA1        RW    staging data bits 63:32
    0x0018   DATA2        RW    staging data bits 95:64
-   0x001C   DATA3        RW    staging data bits 119:96 (bits 31:24 read 0)
+   0x001C   DATA3        RW    staging data bits 119:96
    0x0020   CMD          RW    1:0 table (1, 2, 3; 0 does nothing), 4 read,
-                                 25:16 entry index; reads return the last
-                                 command written
-   0x0024   DRAIN        RW    7:0 drain cycles, reset 17; a value below 17 is
-                                 stored as 17
+                                 25:16 entry index; reads return the fields
+                                 of the last command written
+   0x0024   DRAIN        RW    7:0 drain cycles, reset 17; a field value below
+                                 17 is stored as 17
    0x0030   RDATA0       RO    readback data bits 31:0
    0x0034   RDATA1       RO    readback data bits 63:32
    0x0038   RDATA2       RO    readback data bits 95:64
@@ -444,9 +459,11 @@ registers are ignored.
    0x0040   RSTAT        RO    0 corrected, 1 uncorrectable (last readback)
    0x0050   LIVE_SET     WO    9:0 group, 16 up
    0x0060   INJ_CTRL     RW    0 arm once, 1 persistent, 2 master, 6:3 slice
-                                 mask, 14:8 bit A, 15 bit B enable, 22:16 bit B
+                                 mask (bit 3+N for slice N), 14:8 bit A, 15
+                                 bit B enable, 22:16 bit B
    0x0064   INJ_ENTRY    RW    1:0 table, 25:16 entry index
-   0x0070   HARD_LOG     RO    31 valid, 25:24 table, 9:0 entry (latest)
+   0x0070   HARD_LOG     RO    31 valid, 25:24 table, 9:0 entry (latest, kept
+                                 when a software write clears the mark)
    0x0074   MUNC_LOG     RO    31 valid, 25:24 table, 9:0 entry (latest)
    0x0080   CNT_CORR     RW    corrected reports received
    0x0084   CNT_UNCORR   RW    uncorrectable reports received
@@ -487,7 +504,8 @@ bit is set in the mask.
   This stands in for a stuck bit.
 
 Bit positions above ``W - 1`` of the written table are ignored. When bit A
-and bit B name the same position, the two inversions cancel. The entry
+and bit B name the same position, that bit is inverted once. When arm once
+and persistent apply to the same write, the bits are inverted once. The entry
 index of ``INJ_ENTRY`` ignores bit 9 for level 2 and adjacency, as
 ``CMD`` does. An armed injection is used only by a software table write,
 never by a repair, a readback or initialisation.
@@ -520,8 +538,9 @@ After ``rst_n`` rises, the sequencer writes the all-zero codeword into
 every entry of every copy, 256 cycles for all SRAMs in parallel, then
 raises ``reqN_ready`` on all four slices in the same cycle and sets
 STATUS.ready. If ``rst_n`` is first high in cycle r, ``reqN_ready`` rises in
-cycle r+264 or r+265. After initialisation every lookup gives drop (member count
-0), and every liveness bit is down.
+cycle R = r+264 or r+265. After initialisation every lookup gives drop (member
+count 0), and every liveness bit is down unless an event from cycle R-5 on set
+it (section 3.4).
 
 A read-data holding register on the core side has no reset, so a read
 whose acknowledge the register side has already caught returns the data
@@ -537,7 +556,8 @@ that the sequencer or the liveness master has already taken completes,
 but it is not acknowledged. A command or ``LIVE_SET`` that is still waiting
 to be taken is discarded. A new transfer that starts after the reset waits
 until the sequencer has finished the old command. After ``reg_rst_n`` rises, the register side accepts a new
-transfer only once it has seen the core's acknowledge low. Tables,
+transfer only once it has seen the core's acknowledge low. A ``reg_req``
+that is still high when the reset ends starts a new transfer. Tables,
 liveness and lookups are not affected.
 
 7.3 Both resets

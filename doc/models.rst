@@ -229,8 +229,7 @@ chapter.
    M6   A repair that meets an uncorrectable master word writes          4.3
         nothing and opens the hard window when it stops running, so
         the next report on the entry marks it hard. The model stops
-        it at once, where the interface chapter lets it run for the
-        drain time after the master read.
+        it at once.
    M7   A software write of an entry closes its hard window as well as   4.3
         clearing its hard mark.
    M8   Each slice's report waits in one collector input register        4.2, 4.3

@@ -258,8 +258,8 @@ lookup that could still read it has left the engine. Writes and their
 bubbles travel in order with the lookups, so the ordering inside the engine
 would hold without the drain as well. The drain stays because the
 specification calls for it, and it also bounds the request slots that writes
-take. With the floor, back-to-back level-1 writes take one slot in 22 and
-adjacency writes one in 32.
+take. With the floor, back-to-back level-1 writes take at most one slot in
+22 and adjacency writes at most one in 32.
 
 5.3 Two-phase updates
 ---------------------
@@ -1053,21 +1053,41 @@ script counts on the routed design.
 unchanged. It is 512 or 1,024, set in ``nhe_pkg``, and the RTL stops
 elaboration for any other value. A count that is not a power of two would
 leave indexes without a flop. A count of 2,048 would need 11-bit group
-indexes, or 126 data bits where the (128,120) code leaves 120. The planned
-value is 1,024, and the final value follows the first synthesis. The slice
+indexes, or 126 data bits where the (128,120) code leaves 120. The slice
 is synthesized with each value, and the value whose placed cell count comes
-nearest 24,000 is kept. With 512 the first read stage selects among 16
-words. ``CONFIG`` reports the value to software.
+nearest 24,000 is kept. The value is 1,024. With 512 the first read stage
+selects among 16 words. ``CONFIG`` reports the value to software.
 
 17 Status
 =========
 
-Both levels are synthesized, placed and scan-stitched, and the figures in
-sections 10.3 and 10.4 are those of the built floorplans. Timing closes at
-placement on ideal clocks (slice +73.5 ps, engine +1.1 ps at SS). The slice
-is detailed-routed, with GDS and per-corner views (run P5), and misses
-setup and hold on extracted wires until the repair stage on the routed
-database runs through. The engine's trees are built on its stitched
-placement, and its global route still overflows across the keep-out (run
-T5). Figures that rest on the SRAMs' typical-only timing views and
-abstracts are estimates. The runs are recorded in ``runs/``.
+Both levels are routed to GDS, and neither is signed off. The slice's
+recorded run is P19, repaired on its routed database by the ECO stage and
+LVT swaps. The engine's is T48d, which takes T46's routed layout through
+the engine's ECO stage and is signed off with P19's slice. Their sign-off
+figures are listed below.
+
+.. table:: Recorded runs at sign-off
+
+   ============================  ==================  ========================
+   Figure                        Slice, run P19      Engine, run T48d
+   ============================  ==================  ========================
+   Routed outline                132.03 x 170.91 um  553.23 x 192.51 um
+   Setup, SS                     +22.1 ps            -129.9 ps, 145 endpoints
+   Setup, TT and FF              met                 met
+   Hold, FF                      +6.9 ps             +10.3 ps
+   Pins over the slew limit, SS  187                 418
+   Static IR drop, VDD and VSS   0.27% and 0.28%     6.27% and 7.52%
+   Power, bench workload         74.8 mW             373.6 mW
+   ============================  ==================  ========================
+
+Flat with P19's netlist and parasitics, T48d misses setup by 129.9 ps and
+hold by 4.6 ps on one endpoint at SS. Its insertion delay is 502.0 ps and
+its skew 147.9 ps, against the specification's 100 ps. The engine's drop is
+that of T46's grid, and the committed grid gives 2.00% and 1.96% on T46's
+layout (diagnostic G1). The slice is also open on its port-register skew
+(60.3 ps), the slew at two clock pins, one LVS short group and 48 router and
+6 DRC markers. Sign-off's LVS of the engine ran out of memory and has not
+completed (runs T35 and T36b). Figures that rest on the SRAMs' typical-only
+models and abstracts, power included, are estimates. The runs are recorded
+in ``runs/``, and every open item stands in ``signoff/pending``.

@@ -630,14 +630,15 @@ class Engine:
         if armed:
             self.inj_ctrl &= ~1
 
+        # Bit A and bit B at one position invert that bit once
         width = CODES[table].width
         flips = 0
         bit_a = control >> 8 & 0x7F
         if bit_a < width:
-            flips ^= 1 << bit_a
+            flips |= 1 << bit_a
         bit_b = control >> 16 & 0x7F
         if control >> 15 & 1 and bit_b < width:
-            flips ^= 1 << bit_b
+            flips |= 1 << bit_b
         return flips, bool(control >> 2 & 1), control >> 3 & 0xF
 
     def _store(self, table, entry, word, software, cycle):

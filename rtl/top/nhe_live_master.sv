@@ -75,8 +75,8 @@ module nhe_live_master
   end
 
   // The port event goes first, and a register write takes the next free cycle.
-  // Nothing is applied during initialisation, so every group is down when
-  // lookups start.
+  // Nothing is applied until the sequencer has finished initialisation,
+  // four cycles before the end of the stall reaches the ports.
   assign take_set    = core_ready && set_valid && !event_valid_q && !set_done_q;
   assign apply_valid = (core_ready && event_valid_q) || take_set;
   assign apply_up    = event_valid_q ? event_up_q : set_up_q;

@@ -13,9 +13,9 @@ The engine is handed over as one hard block, ``nhe_top``, with its four
 slices hardened inside it. The chip carries two engines, each with its own
 ports, register port and clock pins, and nothing is shared between them.
 The outline is a rectangle of 553.23 x 192.51 um (specification, section
-10.4 Engine), as placed in run T3. It can still change with the band's
-strip height until the engine is routed. The ports and the
-register map are defined in the interface chapter.
+10.4 Engine), as routed in run T48d. The engine is not signed off, and the
+specification gives the figures of its recorded runs (section 17 Status).
+The ports and the register map are defined in the interface chapter.
 
 2 Clocks
 ========
@@ -174,8 +174,10 @@ alternating ``VDD`` and ``VSS`` at a pitch of 40 um or less (specification,
 section 11.3 Bump pitch). The engine's static IR limit of 3% per rail counts
 from its bumps, and any drop above the bumps belongs to the chip. The SRAM
 power used for the IR analysis rests on the specification's estimates of 8,
-5 and 3 mW per SRAM. The logic power comes from the workload run, which has
-not been made yet.
+5 and 3 mW per SRAM. Sign-off's power check takes its activity from the
+testbench's workload run and reads 373.6 mW for the engine (run T48d) and
+74.8 mW for one slice (run P19), SRAMs included. Both figures rest on the
+SRAM models and are estimates.
 
 9 Views
 =======
@@ -192,12 +194,17 @@ listed below.
    GDS          layout of the engine with its slices and SRAMs
    LEF          abstract with the outline, pins and obstructions on M1 to M9,
                 and the keep-out left open on M1 to M7
-   Liberty      timing model at SS and FF, counted from the ``clk`` and
-                ``reg_clk`` pins
+   Liberty      timing model at SS, TT and FF in the functional mode,
+                counted from the ``clk`` and ``reg_clk`` pins
    Netlist      gate-level Verilog with scan chains and clock gates
    SPEF         extracted parasitics of both levels
-   SDC          constraints for each mode, ``func`` and ``shift``
+   SDC          constraints for each mode, ``func`` and ``shift``, one file each
    ===========  ====================================================================
+
+The Liberty models are written with the functional constraints, which hold
+``scan_en`` low, and at the engine ``scan_mode`` too, so those pins have no
+timing arcs in the models. Shift-mode timing across a level is taken from
+its netlist, SPEF and shift-mode SDC.
 
 The SRAMs have a typical timing view only, so every timing figure that rests
 on them is an estimate.

@@ -290,7 +290,15 @@ $(BUILD_DIR)/hash/abstract_routed: $(BUILD_DIR)/6_final.odb flow/abstract.py
 	$(call run_logged,ABSTRACT_SOURCE=6_final.odb $(OPENROAD_PY) flow/abstract.py,abstract_routed)
 	@sha256sum $(BUILD_DIR)/$(LEVEL).lef > $@
 
+# Constraints of each mode, read as the routed level reads them. The
+# finish stage's own copy stays the functional one.
+$(BUILD_DIR)/$(LEVEL)_%.sdc: $(BUILD_DIR)/6_final.odb flow/mode_sdc.tcl $(SDC_FILE)
+	$(call run_logged,VIEW_MODE=$* $(OPENROAD_TCL) flow/mode_sdc.tcl,sdc_$*)
+
+VIEW_MODES := func shift
+
 views: $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(LEVEL)_$(corner).lib $(BUILD_DIR)/6_final_$(corner).spef) \
+       $(foreach mode,$(VIEW_MODES),$(BUILD_DIR)/$(LEVEL)_$(mode).sdc) \
        $(BUILD_DIR)/hash/abstract_routed $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.gds
 
 # ---------------------------------------------------------------------------

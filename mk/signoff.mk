@@ -22,7 +22,8 @@ own_target = $(MAKE) --no-print-directory $(word 1,$(subst /, ,$(1))) $(addprefi
 
 VIEW_CORNERS := SS TT FF
 
-level_views = build/$(1)/6_final.gds build/$(1)/$(1).lef build/$(1)/6_final.v build/$(1)/$(1).sdc \
+level_views = build/$(1)/6_final.gds build/$(1)/$(1).lef build/$(1)/6_final.v \
+              build/$(1)/$(1)_func.sdc build/$(1)/$(1)_shift.sdc \
               $(foreach corner,$(VIEW_CORNERS),build/$(1)/$(1)_$(corner).lib build/$(1)/6_final_$(corner).spef)
 
 HANDOFF_FILES := $(foreach level,$(SIGNOFF_LEVELS),$(call level_views,$(level)))

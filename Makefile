@@ -62,6 +62,8 @@ early: early-slice early-top
 floorplan-check:
 	$(MAKE) stitch LEVEL=nhe_slice
 	$(PYTHON) scripts/check_floorplan.py --level nhe_slice build/nhe_slice/4_3_stitch.odb
+	$(MAKE) stitch LEVEL=nhe_top
+	$(PYTHON) scripts/check_floorplan.py --level nhe_top build/nhe_top/4_3_stitch.odb
 
 # ---------------------------------------------------------------------------
 # Landing checks

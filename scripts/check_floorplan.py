@@ -30,6 +30,8 @@ TARGETS = {
         "chain_spread": 2,
         "south": r"(req|res)_.*",
         "keepout": None,
+        "srams": {"fakeram_256x128": (4, ("MY", "R0")), "fakeram_256x64": (2, ("MY",)),
+                  "fakeram7_256x32": (2, ("R0",))},
     },
     "nhe_top": {
         "utilization": (55.0, 3.0),
@@ -39,6 +41,10 @@ TARGETS = {
         "chain_spread": 2,
         "south": r"(req|res)\d_.*",
         "keepout": (25.0, 25.0),
+        "keepout_above": "u_slice1",
+        "slices": 4,
+        "srams": {"fakeram_256x128": (4, ("MY",)), "fakeram_256x64": (2, ("MY",)),
+                  "fakeram7_256x32": (2, ("R0",))},
     },
 }
 LEGAL_ORIENTS = {"R0", "R180", "MX", "MY"}
@@ -202,6 +208,32 @@ check("macro orientation", not illegal and bool(macros),
       f"{len(macros)} macros, all in R0/R180/MX/MY" if not illegal and macros
       else ("no macros found" if not macros else "; ".join(illegal)))
 
+# SRAM orientations of the specification's sections 10.2 and 10.3, repeated
+# over each master's instances from west to east, then south to north
+wrong = []
+for name, (count, orients) in target["srams"].items():
+    members = sorted((inst for inst in srams if inst.getMaster().getName() == name),
+                     key=lambda inst: (inst.getBBox().xMin(), inst.getBBox().yMin()))
+    if len(members) != count:
+        wrong.append(f"{len(members)} {name}, not {count}")
+    for order, inst in enumerate(members):
+        if inst.getOrient() != orients[order % len(orients)]:
+            wrong.append(f"{inst.getName()} {inst.getOrient()}, not {orients[order % len(orients)]}")
+wrong += [f"{inst.getName()} of {inst.getMaster().getName()} not expected" for inst in srams
+          if inst.getMaster().getName() not in target["srams"]]
+check("SRAM orientation", not wrong,
+      f"{len(srams)} SRAMs as in the floorplan" if not wrong else "; ".join(wrong[:4]))
+
+if arguments.level == "nhe_top":
+    row = sorted(slices, key=lambda inst: inst.getBBox().xMin())
+    names = [inst.getName() for inst in row]
+    orientations = sorted({inst.getOrient() for inst in row})
+    bottoms = sorted({inst.getBBox().yMin() / dbu for inst in row})
+    check("slice row", names == [f"u_slice{index}" for index in range(target["slices"])]
+          and len(orientations) == 1 and len(bottoms) == 1,
+          f"west to east {' '.join(names)}, orientation {' '.join(orientations)}, bottom at "
+          + " ".join(f"{bottom:.2f}" for bottom in bottoms) + " um")
+
 # The kit has no overlap layer, so a slice's abstract can only be its full
 # outline, and sign-off's macro check reads the band SRAMs in its notch as
 # overlaps. Here a slice is its solid rectangles, and no macro may overlap
@@ -267,6 +299,13 @@ if target["keepout"]:
         check("keep-out", False, f"no {target['keepout'][0]:.0f} x {target['keepout'][1]:.0f} um placement blockage")
     else:
         keepout = found[0]
+        host = [inst for inst in slices if inst.getName() == target["keepout_above"]]
+        solids = [box for inst in slices for box in footprint(inst)]
+        above = bool(host) and host[0].getBBox().xMin() <= keepout[0] and keepout[2] <= host[0].getBBox().xMax()
+        check("keep-out place", above and keepout[3] >= core.yMax()
+              and not any(overlap(keepout, solid) for solid in solids),
+              f"x {keepout[0] / dbu:.1f} to {keepout[2] / dbu:.1f} um, top at {keepout[3] / dbu:.1f} um, "
+              f"{'over' if above else 'not over'} {target['keepout_above']}, core top {core.yMax() / dbu:.1f} um")
         layers = {obstruction.getBBox().getTechLayer().getName() for obstruction in block.getObstructions()
                   if obstruction.getBBox().getTechLayer() is not None
                   and overlap(box_of(obstruction.getBBox()), keepout) == area(keepout)}
@@ -315,12 +354,14 @@ for term in block.getBTerms():
     elif arguments.level == "nhe_top" and expected == "south":
         index = int(re.match(r"(?:req|res)(\d)_", term.getName()).group(1))
         owner = [inst for inst in slices if inst.getName() == f"u_slice{index}"]
-        if owner and not (owner[0].getBBox().xMin() <= box[0] and box[2] <= owner[0].getBBox().xMax()):
+        if not owner or not (owner[0].getBBox().xMin() <= box[0] and box[2] <= owner[0].getBBox().xMax()):
             wrong.append(f"{term.getName()} not below u_slice{index}")
     elif arguments.level == "nhe_top" and term.getName() == "clk":
         center = (die_box[0] + die_box[2]) / 2
         if abs((box[0] + box[2]) / 2 - center) > 0.02 * (die_box[2] - die_box[0]):
             wrong.append(f"clk at {(box[0] + box[2]) / 2 / dbu:.1f} um, centre {center / dbu:.1f} um")
+if arguments.level == "nhe_top" and block.findBTerm("clk") is None:
+    wrong.append("no clk pin")
 check("pin sides", not wrong and pins > 0,
       f"{pins} signal pins, requests and results south, the rest north" if not wrong and pins
       else "; ".join(wrong[:8]) + (f" and {len(wrong) - 8} more" if len(wrong) > 8 else ""))
@@ -352,6 +393,12 @@ for net in block.getNets():
             break
 check("signal layers", not high, f"no signal pin or wire above {target['top_layer']}" if not high
       else "; ".join(sorted(high)[:6]))
+
+routed = any(net.getWire() is not None for net in block.getNets() if net.getSigType() not in ("POWER", "GROUND"))
+if not routed:
+    print("NOTE unrouted: signal wires" + (" in the keep-out and" if target["keepout"] else "")
+          + f" above {target['top_layer']}, and utilization with the clock tree and the hold repair, "
+          "are judged on the routed database by make signoff")
 
 # ---------------------------------------------------------------------------
 # Scan

@@ -180,11 +180,19 @@ module nhe_xcheck_tb;
     scan_mode  = 1'b0;
     scan_in    = '0;
 
-    // Both resets at their minimum lengths, then initialisation
-    repeat (6) @(negedge reg_clk);
-    reg_rst_n = 1'b1;
-    repeat (14) @(negedge clk);
-    rst_n = 1'b1;
+    // Both resets together at their minimum lengths, then initialisation
+    fork
+      begin
+        repeat (16) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (4) @(posedge reg_clk);
+        @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+      end
+    join
     repeat (320) @(negedge clk);
 
     // A little traffic and one register read, with every input still known

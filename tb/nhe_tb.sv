@@ -731,7 +731,8 @@ module nhe_tb;
     do_read(REG_RSTAT, status);
   endtask
 
-  // Readback against the model's master copy
+  // Readback against the model's master copy, which gives an uncorrectable
+  // word's stored data bits as they are
   task automatic do_expect_readback(int table_id, int entry);
     logic [119:0] data;
     logic [119:0] expected;
@@ -741,7 +742,7 @@ module nhe_tb;
     outcome = decode(table_id, u_score.get_code(4, table_id, entry % entries(table_id)), expected);
     if (status != {30'd0, outcome == 2, outcome == 1})
       fail($sformatf("RSTAT %0d for table %0d entry %0d, expected outcome %0d", status, table_id, entry, outcome));
-    if (outcome != 2 && data != expected)
+    if (data != expected)
       fail($sformatf("RDATA of table %0d entry %0d is %030h, expected %030h", table_id, entry, data, expected));
   endtask
 
@@ -801,6 +802,16 @@ module nhe_tb;
   task automatic core_reset();
     @(negedge clk);
     core_reset_left = 16;
+    @(negedge clk);
+  endtask
+
+  // rst_n falls `offset` ns after a rising edge of clk and is sampled low at
+  // exactly 16 rising edges. The cycle driver holds and releases it.
+  task automatic core_reset_at(real offset);
+    @(posedge clk);
+    #(offset);
+    rst_n = 1'b0;
+    core_reset_left = (offset < period_ns / 2.0) ? 16 : 15;
     @(negedge clk);
   endtask
 
@@ -1718,6 +1729,7 @@ module nhe_tb;
 
   task automatic test_readback();
     logic [119:0] data;
+    logic [31:0]  status;
     logic [15:0]  unmapped [0:13];
     int           drain_values [0:8];
     int           flips [0:4];
@@ -1864,6 +1876,62 @@ module nhe_tb;
       expect_readback(t, 31);
       expect_reg(REG_RSTAT, (t == TAB_L1) ? 32'h1 : 32'h0, $sformatf("RSTAT for table %0d bit 127", t));
     end
+    wr(REG_INJ_CTRL, 32'h0);
+
+    // Uncorrectable readback returns the stored bits. Every pair below has a
+    // syndrome that names a data bit, which a decoder that leaves out the
+    // parity term would invert too.
+    wr(REG_INJ_CTRL, 32'h001E_9005);
+    table_write(TAB_ADJ, 5, 120'h155_AAAA);
+    table_read(TAB_ADJ, 5, data, status);
+    check(status == 32'h2, $sformatf("RSTAT %0d for adjacency 5 with bits 16 and 30 inverted", status));
+    check(data == 120'h154_AAAA, $sformatf("RDATA0 %08h for adjacency 5, expected 0154AAAA", data[31:0]));
+    for (int t = 1; t <= 3; t++)
+      for (int kind = 0; kind < 5; kind++) begin
+        int           bit_a;
+        int           bit_b;
+        int           syndrome;
+        logic [119:0] written;
+        logic [119:0] stored;
+        do begin
+          case (kind)
+            0: begin
+              bit_a = below(data_bits(t));
+              bit_b = below(data_bits(t));
+            end
+            1: begin
+              bit_a = below(data_bits(t));
+              bit_b = data_bits(t) + below(check_bits(t));
+            end
+            2: begin
+              bit_a = below(data_bits(t));
+              bit_b = code_bits(t) - 1;
+            end
+            3: begin
+              bit_a = data_bits(t) + below(check_bits(t));
+              bit_b = data_bits(t) + below(check_bits(t));
+            end
+            default: begin
+              bit_a = below(code_bits(t));
+              bit_b = below(code_bits(t));
+            end
+          endcase
+          syndrome = code_position(t, bit_a) ^ code_position(t, bit_b);
+        end while (bit_a == bit_b || syndrome == 0 || (syndrome & (syndrome - 1)) == 0);
+        written = {random32(), random32(), random32(), random32()} & data_mask(t);
+        stored  = written;
+        if (bit_a < data_bits(t))
+          stored[bit_a] = ~stored[bit_a];
+        if (bit_b < data_bits(t))
+          stored[bit_b] = ~stored[bit_b];
+        wr(REG_INJ_CTRL, 32'h5 | (32'(bit_a) << 8) | (32'h1 << 15) | (32'(bit_b) << 16));
+        table_write(t, 50 + kind, written);
+        table_read(t, 50 + kind, data, status);
+        if (status != 32'h2 || data != stored)
+          fail($sformatf("table %0d bits %0d and %0d: RSTAT %0d RDATA %030h, expected 2 and %030h",
+                         t, bit_a, bit_b, status, data, stored));
+        expect_readback(t, 50 + kind);
+      end
     wr(REG_INJ_CTRL, 32'h0);
 
     // A read command leaves an armed injection for the next write
@@ -2101,6 +2169,7 @@ module nhe_tb;
 
   task automatic test_core_reset();
     logic [31:0] value;
+    real         fall_offsets [0:5];
     realtime     ack_time;
     realtime     fall_time;
     bit          seen_done;
@@ -2126,6 +2195,22 @@ module nhe_tb;
     expect_readback(TAB_L1, 3);
     traffic_mode = MODE_RANDOM;
     wild_percent = 0;
+
+    // Minimum-length resets falling across the clk period, with a request
+    // offered on every slice in every cycle
+    fall_offsets = '{0.02, 0.25, 0.45, 0.55, 0.75, 0.98};
+    load_small();
+    valid_percent = 100;
+    foreach (fall_offsets[i]) begin
+      cycles(30 + below(30));
+      core_reset_at(fall_offsets[i] * period_ns);
+      wait_init();
+      check(u_score.reset_rise - u_score.reset_fall == 16,
+            $sformatf("bench: rst_n low for %0d cycles", u_score.reset_rise - u_score.reset_fall));
+      check(u_score.reset_offered == 4'b1111,
+            $sformatf("bench: requests %b offered in the slices' first reset cycle", u_score.reset_offered));
+    end
+    mirror_clear();
 
     // Read cut at every cycle position, from one reg_clk cycle ahead of
     // reg_req to past the end of an uncut transfer

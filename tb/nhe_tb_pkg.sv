@@ -39,8 +39,15 @@ package nhe_tb_pkg;
   localparam logic [31:0] ID_VALUE   = 32'h4E48_4501;
   localparam int          DRAIN_RESET = 17;
   localparam int          LATENCY     = 14;
-  localparam int          INIT_CYCLES = 256;
   localparam int          HARD_WINDOW = 1024;
+
+  // Core reset at the ports, counted from the first cycle in which rst_n is
+  // sampled low (f) or high (r). A zero-delay simulation never takes the
+  // synchronizer's extra cycle, so these are exact here although the
+  // interface allows one cycle more.
+  localparam int RESET_READY_LOW  = 3;
+  localparam int RESET_RESULT_LOW = 4;
+  localparam int INIT_READY       = 264;
 
   // -------------------------------------------------------------------------
   // Tables and status
@@ -123,6 +130,22 @@ package nhe_tb_pkg;
       code[d + j] = check[j];
     code[d + r] = ^code;
     return code;
+  endfunction
+
+  // Hamming position of codeword bit i, 0 for the parity bit
+  function automatic int code_position(int table_id, int i);
+    int position;
+    if (i >= data_bits(table_id) + check_bits(table_id))
+      return 0;
+    if (i >= data_bits(table_id))
+      return 1 << (i - data_bits(table_id));
+    position = 2;
+    for (int j = 0; j <= i; j++) begin
+      position++;
+      while ((position & (position - 1)) == 0)
+        position++;
+    end
+    return position;
   endfunction
 
   // Outcome: 0 clean, 1 corrected, 2 uncorrectable

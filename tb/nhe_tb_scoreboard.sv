@@ -43,7 +43,7 @@ module nhe_tb_scoreboard
   longint reset_rise;
   longint init_end;
   int     inits;
-  bit     init_late_reported;
+  logic [3:0] reset_offered;
 
   // Outputs captured on the falling edge
   logic [3:0]       cap_ready;
@@ -157,7 +157,7 @@ module nhe_tb_scoreboard
     reset_rise         = -1;
     init_end           = -1;
     inits              = 0;
-    init_late_reported = 1'b0;
+    reset_offered      = '0;
     cap_ready          = '0;
     cap_res_valid      = '0;
     cap_res_adj        = '0;
@@ -734,37 +734,41 @@ module nhe_tb_scoreboard
         fail($sformatf("bench: rst_n low for %0d cycles", k - reset_fall));
     end
 
-    results_open = (phase == PH_RUN) || (inits > 0 && k < reset_fall + 4);
-    if (phase != PH_RUN && k >= reset_fall + 5) begin
-      if (k == reset_fall + 5)
+    results_open = (phase == PH_RUN) || (inits > 0 && k < reset_fall + RESET_RESULT_LOW);
+    if (phase != PH_RUN && k >= reset_fall + RESET_RESULT_LOW) begin
+      if (k == reset_fall + RESET_RESULT_LOW)
         for (int s = 0; s < 4; s++)
           for (int i = 0; i < RING; i++)
             exp_due[s][i] = 1'b0;
       if (cap_res_valid != 4'b0000)
         fail($sformatf("resN_valid %b in cycle f+%0d of core reset", cap_res_valid, k - reset_fall));
+    end
+
+    // A request taken once the slices' reset is asserted would be lost, so
+    // reqN_ready must be low from that cycle
+    if (k == reset_fall + RESET_READY_LOW)
+      reset_offered = req_valid;
+    if (phase != PH_RUN && k >= reset_fall + RESET_READY_LOW) begin
       if (phase == PH_INIT && cap_ready != 4'b0000) begin
         if (cap_ready != 4'b1111)
           fail($sformatf("reqN_ready %b rose unequally after initialisation", cap_ready));
-        if (k - reset_rise < INIT_CYCLES)
-          fail($sformatf("reqN_ready rose %0d cycles after rst_n", k - reset_rise));
+        if (k - reset_rise < INIT_READY)
+          fail($sformatf("reqN_ready rose in cycle r+%0d, before r+%0d", k - reset_rise, INIT_READY));
         phase    = PH_RUN;
         init_end = k;
         inits++;
-        init_late_reported = 1'b0;
         restart_model();
         results_open = 1'b1;
       end else if (cap_ready != 4'b0000) begin
         fail($sformatf("reqN_ready %b in cycle f+%0d of core reset", cap_ready, k - reset_fall));
       end
-      if (phase == PH_INIT && k - reset_rise > INIT_CYCLES + 64 && !init_late_reported) begin
-        fail("reqN_ready still low 320 cycles after rst_n rose");
-        init_late_reported = 1'b1;
-      end
+      if (phase == PH_INIT && k - reset_rise == INIT_READY)
+        fail($sformatf("reqN_ready still low in cycle r+%0d", INIT_READY));
     end
 
     // Bubbles, also in the cycles before a core reset takes effect
     if ((phase == PH_RUN && k != init_end) ||
-        (phase == PH_RESET && inits > 0 && k < reset_fall + 4)) begin
+        (phase == PH_RESET && inits > 0 && k < reset_fall + RESET_READY_LOW)) begin
       if (any_low && !all_low)
         fail($sformatf("reqN_ready %b differs between slices", cap_ready));
       if (all_low) begin
@@ -773,18 +777,16 @@ module nhe_tb_scoreboard
         on_bubble(k);
       end
     end
-    prev_bubble = all_low && (phase == PH_RUN || k < reset_fall + 4);
+    prev_bubble = all_low && (phase == PH_RUN || k < reset_fall + RESET_READY_LOW);
 
     // Handshakes
-    if (phase == PH_RUN || k <= reset_fall + 4)
+    if (phase == PH_RUN || k < reset_fall + RESET_READY_LOW)
       accept(k, phase == PH_RUN);
 
     // Results due in this cycle
     index = int'(k % RING);
     if (results_open)
-      check_results(index, 1'b0);
-    else if (inits > 0 && k == reset_fall + 4)
-      check_results(index, 1'b1);
+      check_results(index);
 
     // Liveness pipeline: an event of cycle e is seen from cycle e+2
     if (phase == PH_RUN) begin
@@ -865,7 +867,7 @@ module nhe_tb_scoreboard
     end
   endfunction
 
-  function automatic void check_results(int index, bit may_vanish);
+  function automatic void check_results(int index);
     bit matched_all;
     matched_all = 1'b1;
     for (int s = 0; s < 4; s++) begin
@@ -879,8 +881,7 @@ module nhe_tb_scoreboard
       end
       exp_due[s][index] = 1'b0;
       if (!cap_res_valid[s]) begin
-        if (!may_vanish)
-          fail($sformatf("slice %0d: no result for the request of cycle %0d", s, exp_hs[s][index]));
+        fail($sformatf("slice %0d: no result for the request of cycle %0d", s, exp_hs[s][index]));
         matched_all = 1'b0;
         continue;
       end

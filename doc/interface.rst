@@ -528,11 +528,12 @@ Note that a ``CMD`` write cut by a core reset is therefore carried out with
 the staging registers as reset, so it writes the all-zero word. Software
 must repeat its staging writes and the command after a core reset.
 
-If ``rst_n`` is first low in cycle f, ``reqN_ready`` and ``resN_valid``
-are low from cycle f+4 or f+5 on (the synchronizer adds one cycle of
-uncertainty). No result appears from that cycle until after
-initialisation, so requests handshaken in cycles f to f+4, and earlier
-requests whose results were still due, give no result.
+If ``rst_n`` is first low in cycle f, the slices' reset is asserted from
+cycle f+3, or from f+4 when the synchronizer takes one more cycle.
+``reqN_ready`` is low from that cycle on, and ``resN_valid`` from the cycle
+after it (f+4 or f+5). The last result appears in cycle f+3 (or f+4), so
+requests handshaken from cycle f-10 (or f-9) up to the last cycle with
+``reqN_ready`` high, f+2 (or f+3), give no result.
 
 After ``rst_n`` rises, the sequencer writes the all-zero codeword into
 every entry of every copy, 256 cycles for all SRAMs in parallel, then

@@ -64,10 +64,12 @@ for inst in block.getInsts():
         add("cells", inst.getBBox())
 for blockage in block.getBlockages():
     add("blockages", blockage.getBBox())
+# The M8 and M9 mesh, 2 um every 6 um, would cover the picture, so only
+# the M5 straps are drawn.
 for net in block.getNets():
     for swire in net.getSWires():
         for wire in swire.getWires():
-            if not wire.isVia() and wire.getTechLayer().getName() in ("M5", "M9"):
+            if not wire.isVia() and wire.getTechLayer().getName() == "M5":
                 add("straps", wire)
 for term in block.getBTerms():
     if term.getSigType() not in ("POWER", "GROUND"):

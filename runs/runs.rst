@@ -141,6 +141,10 @@ typical-only, are estimates.
          (ECO route stopped)
    T48d  top, ECO stage on T46    cad82c4   -129.9    -4,398     +10.3      261       448     58.4% band
          and sign-off
+   P22   slice, from synthesis    7755d5e   -127.4    -2,011     -18.6      50        30      -
+         to the ECO stage
+   T54   top, from synthesis      7755d5e   -53.7     -          +9.3       340       180     1,265 cells
+         to the ECO stage
    ====  =======================  ========  ========  =========  =========  ========  ======  =================
 
 The records are :doc:`p1_slice_place`, :doc:`p2_slice_congestion`,
@@ -280,3 +284,9 @@ stage, with the views of P19 (hold at its worst corner, FF), its ECO
 route's markers being 73, T46's global route overflow, its deck's markers
 counted as for T46 and the band's routed utilization; T48d is the
 engine's recorded run, and its record is :doc:`t48d_top_eco`.
+P22 and T54 lay out both levels again on the RTL of commit 467ee84. P22
+gives its global route's slack (hold at FF) and overflow and its detailed
+route's markers. T54 gives the ECO stage's slack after its threshold swaps
+on extracted wires (hold at FF), its global route's overflow after repair,
+its detailed route's markers and the hold buffers added. Their record is
+:doc:`t54_top_mended_rtl`.

@@ -1,0 +1,93 @@
+.. ===========================================================================
+.. t54_top_mended_rtl.rst : both levels laid out again, P22 and T54
+.. ===========================================================================
+
+=================================================
+P22 and T54: both levels laid out on mended RTL
+=================================================
+
+Two RTL faults changed what is built from both levels. The master tables'
+readback of an uncorrectable word inverted one more data bit whenever the
+two inverted bits' syndrome named a data bit, because the correction left
+the parity term out of its flips. The slice's ready register was cleared
+by the slice's own reset only at the end of the first reset cycle, so a
+request could be handshaken in that cycle and give no result. Commit
+467ee84 gates the master's flips with the parity term (``KEEP_DATA``; the
+slices keep the ungated flips, since their result is zero on an
+uncorrectable word) and gates ``req_ready`` with the slice's ``rst_n``.
+The testbench's readback and core-reset tests fail on the RTL before it
+and pass after it.
+
+The machine had lost every earlier database, so both levels were built
+from synthesis with the committed flow, the slice (P22) on six threads and
+the engine (T54) on its pinned counts, from its placed abstract while the
+slice was routed. Both runs are at commit 7755d5e with the mode SDC stage
+of cbe567d.
+
+1. The reset path across the slice
+----------------------------------
+
+The gate adds a path from ``rst_n`` to ``req_ready``. With the reset's
+input budget at 300 ps, as the bus had, the path would have had 120 ps
+across the slice. At 200 ps the first placement read::
+
+   200.0  200.0 ^ input external delay
+    41.7  241.7 ^ rst_n (in)
+    60.6  302.3 ^ port_buffer_rst_n/Y (BUFx4_ASAP7_75t_R)
+    69.7  372.0 ^ _19806_/Y (AND2x2_ASAP7_75t_R)
+   100.8  472.8 ^ output211/Y (BUFx4_ASAP7_75t_R)
+         -53.2   slack (VIOLATED)
+
+The band's reset copy drives only its own stage and the slice pin, about
+60 ps of clock-to-output time and 30 ps of wire at SS, so commit 7755d5e
+gives it 150 ps (with the 30 ps of skew), which leaves 270 ps across the
+slice. The placement then read -3.6 ps on that path, and the clock tree
+stage's repair left it at +18.3 ps.
+
+2. Slice P22
+------------
+
+P22's global route came out well, unlike P21's, whose level-1 half select
+had reached -568.8 ps on the same flow with the old RTL. The worst paths
+at the global route are now the request pointer's fan-out to the level-1
+read index, on one BUFx3 that drives 65.6 fF.
+
+.. table:: P22 against P21 and P13
+
+   =========================  ========  ========  ========
+   Figure                     P13       P21       P22
+   =========================  ========  ========  ========
+   Placement setup (ps)       +73.5     +75.6     -3.6
+   Global route overflow      59        180       50
+   Global route setup (ps)    -64.1     -568.8    -127.4
+   Global route hold (ps)     -         -37.8     -18.6
+   Detailed route markers     90        118       30
+   =========================  ========  ========  ========
+
+The detailed route took 6,447 s. The ECO stage read -108.9 ps of setup
+and -18.2 ps of hold on the extracted wires, added 840 cells and estimated
+-1.0 ps and +15.0 ps after repair.
+
+3. Engine T54
+-------------
+
+T54 was placed with P22's abstract. Its global route read -464.2 ps
+before repair and -225.0 ps after it (T53 -113.5 ps), with 340 overflow
+left (T53 496). The worst path after repair runs from the sequencer's
+``op_table_q`` into the master encoder's ``code_q`` through band wires of
+about 65 fF, and its capture clock is 85 ps earlier than its launch. The
+detailed route left 180 markers in 7,563 s on ten threads. The ECO stage
+then gave:
+
+.. table:: T54's ECO stage, extracted, against T48d
+
+   ================================  ==================  ==================
+   Figure                            T48d                T54
+   ================================  ==================  ==================
+   Setup before, SS                  -217.4 ps           -282.5 ps, 586
+   Setup after threshold swaps, SS   -125.7 ps           -53.7 ps, 9
+   Hold before, FF                   -26.9 ps            -20.2 ps, 181
+   Hold after, FF                    +0.8 ps             +9.3 ps
+   Hold buffers                      1,392               1,265
+   LVT swaps                         133                 172
+   ================================  ==================  ==================

@@ -10,62 +10,30 @@ copy of the tables; the top holds the register port, the update
 sequencer, the liveness master, the master copies and the broadcast bus.
 The target is ASAP7 at 1.0 GHz, about 110,000 placed cells and 40 SRAMs.
 
-![Routed engine, run T48d](runs/images/top_route_t48d.png)
+![Routed engine, run T54](runs/images/top_route_t54.png)
 
-The design is **not signed off**. Both levels are routed to GDS. The
-slice (run P19) meets setup and hold at every corner (+22.1 ps, +6.9 ps)
-after its ECO stage and a stage of LVT swaps on the routed database, its
-static drop is 0.28%, and it passes 22 of sign-off's checks (SIGNOFF
-OPEN). Its detailed route runs on global-route guides kept off the SRAMs'
-M4, which cut its router markers from 129 to 48 (run P14 against P19).
-Its data slew (187 pins at SS), clock skew at the ports (60.3 ps), two
-clock pins' slew (62.9 ps), one LVS short group at the pins of a level-1
-bank, 48 router markers and 6 DRC markers (bends) are open. `make
-signoff` from a clean checkout rebuilt the slice's earlier run P14 with
-exactly its figures (run M1). A repair stage after the ECO halved the slew
-misses but lost setup and hold (run P15), and moving late word gates up
-the tree met the clock-pin slew but cost setup and routing (runs P16 and
-P17); neither was kept.
+The design is **not signed off**. Commit 467ee84 mended two RTL faults
+(the master readback of an uncorrectable word, and `reqN_ready` in the
+slices' first reset cycle), so both levels were laid out again from
+synthesis with the committed flow: the slice as run P22 and the engine as
+run T54 (record `runs/t54_top_mended_rtl.rst`).
+P22 was routed with 30 router markers, and its ECO stage estimated
+-1.0 ps of setup and +15.0 ps of hold on its extracted wires. T54 was
+routed with 180 markers, and its ECO stage's threshold swaps and hold
+repair left -53.7 ps of setup at SS on 9 endpoints and +9.3 ps of hold at
+FF on the extracted wires (T48d's stage: -125.7 and +0.8 ps). Neither run
+had been signed off at this commit.
 
-The engine's recorded run is T48d: T46's routed layout through the
-engine's ECO stage (`flow/eco_top.tcl`), filled, written to GDS and signed
-off with P19's slice. T46 stands its band masters on the floors of the
-slices' pockets and places the broadcast stage, centre and master read
-registers by rule before the band's global placement (record
-`runs/t46_top_held_first.rst`). The ECO stage swaps cells to LVT for
-setup, repairs hold on the extracted wires and routes the changed nets
-on the kept wires of the rest. Its router had stopped on T46 at a pin
-whose kept wire ended square inside it, and the stage now joins such
-seams first (record `runs/t48d_top_eco.rst`). Hold is met at every
-corner (+31.0, +18.0 and +10.3 ps at SS, TT and FF) with 4.11% of the cell
-area in hold buffers. Setup misses by -129.9 ps at SS in the error
-collector, on 145 endpoints and -4.4 ns in all (T46 -221.5 ps and
--10.6 ns), and is met at TT and FF. 418 pins at SS are over the slew
-limit, since slew is not repaired on routed wires, and the band's routed
-utilization is 58.4%, above the floorplan check's 3 points. The
-port-register skew (24.9 ps) and every clock check pass. Flat with the P19
-slice, insertion is 502.0 ps (target 595) and skew 147.9 ps (target 100).
-
-The committed flow has moved on from T48d in three ways, which the runs
-T49 to T53 tried on the global route (record `runs/t53_top_htree_grid.rst`).
-Slice pins no longer stand on the supply straps, which in T48d give 47
-shorts to VSS and 52 M5 bends at the slices' north edge. The slice abstract
-gives each supply strap as 2 um pieces, and the band's M8 and M9 straps
-stand every 6 um with three-cut stacks: on T46's layout with its grid
-rebuilt the static drop went from 6.27% and 7.52% to 2.00% and 1.96%
-(diagnostic G1), where T48d's grid leaves it at the first pair. And the
-global route now estimates the H-tree nets on their scripted paths: until
-then the global router had sent them far from those paths, and the repair
-after it answered leaf skews of up to 190 ps that the routed tree does
-not have. With that, T53 reads -113.5 ps and -6.0 ns after its global
-route's repair, against -558.2 ps and -102.5 ns for the same placement
-without it (T52). T53 was routed with 158 markers, and its sign-off was
-still running at this landing; T52, routed with the new grid, read a
-worst drop of 1.91% and 1.84%. The slice built from synthesis with the new pins (P21) reached
-only -568.8 ps at its global route, against P13's -64.1 ps, and its ECO
-route was stopped (record `runs/p21_slice_pins.rst`), so the engine's
-recorded slice is still P19. The engine's stages run on a fixed thread
-count, so a run repeats.
+The figures of the table below that name P19 or T48d come from the last
+signed-off layouts, which were built from the RTL before commit 467ee84
+and whose databases no longer exist. P19 is the slice after its ECO stage
+and LVT swaps on the routed database, T48d the engine's run T46 through its
+ECO stage (`flow/eco_top.tcl`), which swaps cells to LVT for setup,
+repairs hold on the extracted wires and routes only the changed nets.
+Since T48d, slice pins stand clear of the supply straps, the slice
+abstract gives each strap as 2 um pieces, the band's M8 and M9 straps
+stand every 6 um, and the global route estimates the H-tree on its
+scripted paths (record `runs/t53_top_htree_grid.rst`).
 
 Sign-off's LVS of the engine does not fit this machine: with 40 GB of
 swap behind it, it reached 70.6 GB and was stopped, and under 40 and
@@ -73,23 +41,17 @@ swap behind it, it reached 70.6 GB and was stopped, and under 40 and
 macro check reads the band SRAMs in the slices' notches as overlaps,
 because the kit has no overlap layer to describe a notched partition;
 `scripts/check_floorplan.py` checks the macros against each slice's solid
-area instead. The deck's V6 spacing markers (366 in T48d) are same-net
-jogs between neighbouring M6 tracks, and M6 tracks wide enough to clear
-them overflowed the global route (T49). Every open item is in
-`signoff/pending`.
+area instead. The deck's V6 spacing markers are same-net jogs between
+neighbouring M6 tracks, and M6 tracks wide enough to clear them overflowed
+the global route (T49). Every open item is in `signoff/pending`.
 
-The RTL is frozen as it stands since commit 07d0ea3, with later changes
-for reports only, each keeping every output's cycle. T34's setup report
-led with the error collector's take path (-430 ps at SS), so commit
-f237a6c registers the pick and reads the taken report out of its slot a
-cycle later (run T36b). T43's report led with the broadcast centre's
-injection decode, the register read multiplexer, the band reset and the
-liveness write, so commit ade0e14 decodes the injection mask ahead of each
-centre, samples the read sources a cycle early, copies the band reset for
-each unit and copies the liveness write beside the vector (record of T46).
-The bench, coverage and mutants pass on each. A later RTL change needs a
-reason from a report, a review or a failing test, given in its commit and
-in `runs/`.
+The RTL changes after its freeze at commit 07d0ea3 are f237a6c and
+ade0e14, which register report and read paths for timing and keep every
+output's cycle (records of T36b and T46), and 467ee84, which mends the two
+faults above and changes the cycle in which `reqN_ready` falls in a core
+reset (interface chapter, section 7.1). A later RTL change needs a reason
+from a report, a review or a failing test, given in its commit and in
+`runs/`.
 
 ## Targets
 
@@ -118,9 +80,9 @@ The landing checks, which CI runs from `.ci/run`, are:
 
 They run the reference model's self-tests and the vector check, the
 sign-off command's design, bench, mutant and coverage checks at both
-levels, the four-state reset simulation, the slice's flow through placement
-and scan stitching with its floorplan and scan check, and the early
-constraint checks of both levels.
+levels, the four-state reset simulation, the flow of both levels through
+placement and scan stitching, each held to its floorplan and scan targets,
+and the early constraint checks of both levels.
 
 Other targets:
 
@@ -134,7 +96,7 @@ Other targets:
 | `make scan-flush LEVEL=nhe_slice`         | own scan shift simulation through every chain, and a functional-mode run showing that no register takes a scan input while `scan_en` is low, each with its self-test |
 | `make cts grt route eco vt final gds views LEVEL=nhe_slice` | clock tree, routing, repair on the routed database, LVT swaps on the last setup misses, fill, GDS and per-corner views of one level |
 | `make signoff`                            | every level rebuilt to GDS, `signoff run --record` at each, and the own checks |
-| `make handoff`                            | hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make handoff`                            | hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode) |
 | `make flat-estimate`                      | flat timing of both placed levels, marked as an estimate |
 
 ## Tools

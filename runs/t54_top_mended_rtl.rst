@@ -18,8 +18,8 @@ uncorrectable word) and gates ``req_ready`` with the slice's ``rst_n``.
 The testbench's readback and core-reset tests fail on the RTL before it
 and pass after it.
 
-The machine had lost every earlier database, so both levels were built
-from synthesis with the committed flow, the slice (P22) on six threads and
+The RTL of both levels changed, so both were built from synthesis with
+the committed flow, the slice (P22) on six threads and
 the engine (T54) on its pinned counts, from its placed abstract while the
 slice was routed. Both runs are at commit 7755d5e with the mode SDC stage
 of cbe567d.

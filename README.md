@@ -25,8 +25,8 @@ FF on the extracted wires (T48d's stage: -125.7 and +0.8 ps). Neither run
 had been signed off at this commit.
 
 The figures of the table below that name P19 or T48d come from the last
-signed-off layouts, which were built from the RTL before commit 467ee84
-and whose databases no longer exist. P19 is the slice after its ECO stage
+signed-off layouts, which were built from the RTL before commit 467ee84.
+P19 is the slice after its ECO stage
 and LVT swaps on the routed database, T48d the engine's run T46 through its
 ECO stage (`flow/eco_top.tcl`), which swaps cells to LVT for setup,
 repairs hold on the extracted wires and routes only the changed nets.

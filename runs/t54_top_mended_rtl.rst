@@ -77,17 +77,42 @@ left (T53 496). The worst path after repair runs from the sequencer's
 ``op_table_q`` into the master encoder's ``code_q`` through band wires of
 about 65 fF, and its capture clock is 85 ps earlier than its launch. The
 detailed route left 180 markers in 7,563 s on ten threads. The ECO stage
-then gave:
+(5,468 s on three threads) then gave the figures below. The stage makes
+its threshold swaps and its repaired estimate on Steiner estimates of
+every net, and the routed figures are on the extracted wires.
 
-.. table:: T54's ECO stage, extracted, against T48d
+.. table:: T54's ECO stage against T48d's
 
-   ================================  ==================  ==================
-   Figure                            T48d                T54
-   ================================  ==================  ==================
-   Setup before, SS                  -217.4 ps           -282.5 ps, 586
-   Setup after threshold swaps, SS   -125.7 ps           -53.7 ps, 9
-   Hold before, FF                   -26.9 ps            -20.2 ps, 181
-   Hold after, FF                    +0.8 ps             +9.3 ps
-   Hold buffers                      1,392               1,265
-   LVT swaps                         133                 172
-   ================================  ==================  ==================
+   ==================================  ==================  ==================
+   Figure                              T48d                T54
+   ==================================  ==================  ==================
+   Setup before, SS, extracted         -217.4 ps           -282.5 ps, 586
+   Setup after swaps, SS, estimated    -125.7 ps           -53.7 ps, 9
+   Setup routed, SS, extracted         -129.9 (sign-off)   -253.5 ps, 343
+   Hold before, FF, extracted          -26.9 ps            -20.2 ps, 181
+   Hold routed, FF, extracted          +10.3 (sign-off)    +6.7 ps
+   Hold buffers                        1,392               1,265
+   LVT swaps                           133                 172
+   Router markers                      73                  198
+   Slew pins over the limit, SS        418 (sign-off)      563
+   ==================================  ==================  ==================
+
+In T48d the estimate and the routed figure agreed. In T54 they are 200 ps
+apart, and the final stage's worst path is the global route's::
+
+   14   31.7  205.2  103.6  687.3 ^ place7842/Y (BUFx2_ASAP7_75t_L)
+    2    1.2   48.1   22.0  709.2 v _22055_/Y (NAND2x1_ASAP7_75t_L)
+    7   76.3  377.2  116.3  825.5 v place6581/Y (BUFx2_ASAP7_75t_L)
+    3   15.0   86.5  248.4 1074.0 v _22994_/Y (AO21x2_ASAP7_75t_L)
+    3   64.3  229.2   79.9 1153.9 ^ _22996_/Y (INVx4_ASAP7_75t_L)
+    1    3.0   38.0  197.6 1351.5 ^ _23508_/Y (OA21x2_ASAP7_75t_R)
+    1   46.8  261.9   73.2 1424.7 ^ place5348/Y (BUFx3_ASAP7_75t_R)
+              445.3  134.4 1559.1 ^ u_master_tables.code_q[60]$_SDFF_PN0_/D
+                            -259.0   slack (VIOLATED)
+
+The sequencer's operation register drives the master encoder across the
+band on nets of 46 to 76 fF, which the Steiner estimate puts far shorter
+than the routed wires, so the swaps answered a path that the router then
+lengthened. The routed wires of these nets were not examined in this
+session. The final stage counts 1,470 hold buffers, 3.82% of the cell
+area, and 10.4% of the cells in the L flavour.

@@ -19,10 +19,12 @@ synthesis with the committed flow: the slice as run P22 and the engine as
 run T54 (record `runs/t54_top_mended_rtl.rst`).
 P22 was routed with 30 router markers, and its ECO stage estimated
 -1.0 ps of setup and +15.0 ps of hold on its extracted wires. T54 was
-routed with 180 markers, and its ECO stage's threshold swaps and hold
-repair left -53.7 ps of setup at SS on 9 endpoints and +9.3 ps of hold at
-FF on the extracted wires (T48d's stage: -125.7 and +0.8 ps). Neither run
-had been signed off at this commit.
+routed with 180 markers, and after its ECO stage it reads -253.5 ps of
+setup at SS on 343 endpoints and +6.7 ps of hold at FF on the extracted
+wires, with 198 router markers. Its worst paths run from the sequencer to
+the master encoder across the band, whose routed wires are much longer
+than the Steiner estimates on which the stage made its threshold swaps.
+Neither run had been signed off at this commit.
 
 The figures of the table below that name P19 or T48d come from the last
 signed-off layouts, which were built from the RTL before commit 467ee84.

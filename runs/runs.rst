@@ -143,8 +143,8 @@ typical-only, are estimates.
          and sign-off
    P22   slice, from synthesis    7755d5e   -127.4    -2,011     -18.6      50        30      -
          to the ECO stage
-   T54   top, from synthesis      7755d5e   -53.7     -          +9.3       340       180     1,265 cells
-         to the ECO stage
+   T54   top, from synthesis      7755d5e   -253.5    -16,928    +6.7       340       198     1,470 cells
+         through the ECO stage
    ====  =======================  ========  ========  =========  =========  ========  ======  =================
 
 The records are :doc:`p1_slice_place`, :doc:`p2_slice_congestion`,
@@ -286,7 +286,8 @@ counted as for T46 and the band's routed utilization; T48d is the
 engine's recorded run, and its record is :doc:`t48d_top_eco`.
 P22 and T54 lay out both levels again on the RTL of commit 467ee84. P22
 gives its global route's slack (hold at FF) and overflow and its detailed
-route's markers. T54 gives the ECO stage's slack after its threshold swaps
-on extracted wires (hold at FF), its global route's overflow after repair,
-its detailed route's markers and the hold buffers added. Their record is
+route's markers. T54 gives the ECO stage's slack on its routed and
+extracted wires (hold at FF, TNS from the final stage), its global route's
+overflow after repair, the ECO route's markers and the hold buffers that
+the final stage counts. Their record is
 :doc:`t54_top_mended_rtl`.

@@ -113,6 +113,10 @@ apart, and the final stage's worst path is the global route's::
 The sequencer's operation register drives the master encoder across the
 band on nets of 46 to 76 fF, which the Steiner estimate puts far shorter
 than the routed wires, so the swaps answered a path that the router then
-lengthened. The routed wires of these nets were not examined in this
-session. The final stage counts 1,470 hold buffers, 3.82% of the cell
+lengthened. The path's cells stand at x = 413, 371, 345, 447, 436 and
+304 um in the band, so it crosses 100 to 140 um of the strip four times;
+``place5348`` drives 46.8 fF into ``code_q[60]`` 132 um away, about twice
+the wire that the half-perimeter gives. The encoder's cone is spread along
+the strip by the placement, and the routed detours in the band add the
+rest. The final stage counts 1,470 hold buffers, 3.82% of the cell
 area, and 10.4% of the cells in the L flavour.

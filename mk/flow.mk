@@ -286,9 +286,16 @@ $(BUILD_DIR)/$(LEVEL)_%.lib $(BUILD_DIR)/6_final_%.spef &: $(BUILD_DIR)/6_final.
 # The abstract is written again from the routed database. The placed one
 # stays the target 'abstract', which the top can read before the slice is
 # routed.
+# The engine has no notch and takes the routed shapes as they stand.
+ifeq ($(LEVEL),nhe_top)
+$(BUILD_DIR)/hash/abstract_routed: $(BUILD_DIR)/6_final.odb flow/abstract_top.py
+	$(call run_logged,$(OPENROAD_PY) flow/abstract_top.py,abstract_routed)
+	@sha256sum $(BUILD_DIR)/$(LEVEL).lef > $@
+else
 $(BUILD_DIR)/hash/abstract_routed: $(BUILD_DIR)/6_final.odb flow/abstract.py
 	$(call run_logged,ABSTRACT_SOURCE=6_final.odb $(OPENROAD_PY) flow/abstract.py,abstract_routed)
 	@sha256sum $(BUILD_DIR)/$(LEVEL).lef > $@
+endif
 
 # Constraints of each mode, read as the routed level reads them. The
 # finish stage's own copy stays the functional one.

@@ -65,8 +65,11 @@ read index, on one BUFx3 that drives 65.6 fF.
    =========================  ========  ========  ========
 
 The detailed route took 6,447 s. The ECO stage read -108.9 ps of setup
-and -18.2 ps of hold on the extracted wires, added 840 cells and estimated
--1.0 ps and +15.0 ps after repair.
+and -18.2 ps of hold on the extracted wires, added 840 cells, estimated
+-1.0 ps and +15.0 ps after repair and routed the slice again from the
+wires of 13,635 nets, leaving 112 markers after 24 rounds (10,678 s in all;
+P19's ECO route left 40). On the routed wires the threshold stage read
++3.8 ps and +9.7 ps, swapped 59 cells and left +18.7 ps and +9.7 ps.
 
 3. Engine T54
 -------------

@@ -17,8 +17,9 @@ The design is **not signed off**. Commit 467ee84 mended two RTL faults
 slices' first reset cycle), so both levels were laid out again from
 synthesis with the committed flow: the slice as run P22 and the engine as
 run T54 (record `runs/t54_top_mended_rtl.rst`).
-P22 was routed with 30 router markers, and its ECO stage estimated
--1.0 ps of setup and +15.0 ps of hold on its extracted wires. T54 was
+P22 was routed with 30 router markers. After its ECO stage (112 markers)
+and threshold swaps it reads +18.7 ps of setup and +9.7 ps of hold on its
+extracted wires. T54 was
 routed with 180 markers, and after its ECO stage it reads -253.5 ps of
 setup at SS on 343 endpoints and +6.7 ps of hold at FF on the extracted
 wires, with 198 router markers. Its worst paths run from the sequencer to

@@ -141,8 +141,8 @@ typical-only, are estimates.
          (ECO route stopped)
    T48d  top, ECO stage on T46    cad82c4   -129.9    -4,398     +10.3      261       448     58.4% band
          and sign-off
-   P22   slice, from synthesis    7755d5e   +18.7     -          +9.7       50        112     840 cells
-         through LVT swaps
+   P22   slice, from synthesis    7755d5e   +22.3     -          +9.7       50        114     2,316.1
+         and sign-off
    T54   top, from synthesis      7755d5e   -253.5    -16,928    +6.7       340       198     1,470 cells
          through the ECO stage
    ====  =======================  ========  ========  =========  =========  ========  ======  =================
@@ -285,9 +285,9 @@ route's markers being 73, T46's global route overflow, its deck's markers
 counted as for T46 and the band's routed utilization; T48d is the
 engine's recorded run, and its record is :doc:`t48d_top_eco`.
 P22 and T54 lay out both levels again on the RTL of commit 467ee84. P22
-gives the threshold stage's slack on extracted wires (hold at its worst
-corner), its global route's overflow, the ECO route's markers and the
-cells that the ECO stage added. T54 gives the ECO stage's slack on its routed and
+gives sign-off's slack (hold at FF), its global route's overflow,
+sign-off's router markers and its cell area; it is the slice's recorded
+run. T54 gives the ECO stage's slack on its routed and
 extracted wires (hold at FF, TNS from the final stage), its global route's
 overflow after repair, the ECO route's markers and the hold buffers that
 the final stage counts. Their record is

@@ -1,17 +1,17 @@
 name,figure,value
 nhe_slice,bench_lookups_per_ns,4
-nhe_slice,cell_area_um2,2315.13
+nhe_slice,cell_area_um2,2316.09
 nhe_slice,core_area_um2,22494
 nhe_slice,die_area_um2,22565.2
 nhe_slice,excepted_endpoints,0
 nhe_slice,exceptions,1
-nhe_slice,hold_slack_ns,0.006929
+nhe_slice,hold_slack_ns,0.009698
 nhe_slice,period_ns,1
-nhe_slice,power_mw,74.7527
-nhe_slice,setup_slack_ns,0.022065
-nhe_slice,synth_cells,12052
+nhe_slice,power_mw,74.7591
+nhe_slice,setup_slack_ns,0.022301
+nhe_slice,synth_cells,12036
 nhe_slice,timed_endpoints,12370
-nhe_slice,wire_length_um,250592
+nhe_slice,wire_length_um,253724
 nhe_top,bench_lookups_per_ns,4
 nhe_top,cell_area_um2,3796.54
 nhe_top,core_area_um2,105755

@@ -71,6 +71,35 @@ wires of 13,635 nets, leaving 112 markers after 24 rounds (10,678 s in all;
 P19's ECO route left 40). On the routed wires the threshold stage read
 +3.8 ps and +9.7 ps, swapped 59 cells and left +18.7 ps and +9.7 ps.
 
+Sign-off (signoff 1.6d, ``--record``) reads P22 as SIGNOFF OPEN, with 21
+checks passed and routing, drc, lvs, clocks and electrical open. P22
+becomes the slice's recorded run.
+
+.. table:: P22's sign-off against P19's
+
+   ==============================  ==============  ==============
+   Figure                          P19             P22
+   ==============================  ==============  ==============
+   Setup, SS                       +22.1 ps        +22.3 ps
+   Hold, worst corner (FF)         +6.9 ps         +9.7 ps
+   Slew pins over, SS / TT / FF    187 / 78 / 55   148 / 38 / 27
+   Port-register skew, SS          60.3 ps         53.3 ps
+   Clock-pin slew, TT              62.9 ps         60.3 ps
+   Router markers                  48              114
+   LVS short groups                1               5
+   DRC markers                     6               2
+   Static drop                     0.28%           0.31%
+   Power, workload                 74.8 mW         74.8 mW
+   Hold buffers (own check)        4.33%           4.42%
+   Utilization, routed             51.0%           51.0%
+   ==============================  ==============  ==============
+
+Of the 114 markers, 85 are shorts (78 on M4): 52 between VDD and the
+channel buffers' nets at x 110 to 120 um in the level-2 and adjacency
+channel, and 18 at the east edge of the first bank of the second level-1
+pair. The five LVS short groups stand at those shorts. They come from the
+ECO stage's route, which rebuilt 13,635 nets and ended at 112 markers.
+
 3. Engine T54
 -------------
 

@@ -17,19 +17,22 @@ The design is **not signed off**. Commit 467ee84 mended two RTL faults
 slices' first reset cycle), so both levels were laid out again from
 synthesis with the committed flow: the slice as run P22 and the engine as
 run T54 (record `runs/t54_top_mended_rtl.rst`).
-P22 was routed with 30 router markers. After its ECO stage (112 markers)
-and threshold swaps it reads +18.7 ps of setup and +9.7 ps of hold on its
-extracted wires. T54 was
-routed with 180 markers, and after its ECO stage it reads -253.5 ps of
+P22 is the slice's recorded run. After its ECO stage and threshold swaps
+it meets setup and hold at every corner in sign-off (+22.3 ps at SS,
++9.7 ps at FF) with a static drop of 0.31%, and it is SIGNOFF OPEN on its
+114 router markers, 5 LVS short groups at those markers, 2 DRC markers,
+148 slew pins at SS and its port-register skew (53.3 ps against 50). T54
+was routed with 180 markers, and after its ECO stage it reads -253.5 ps of
 setup at SS on 343 endpoints and +6.7 ps of hold at FF on the extracted
 wires, with 198 router markers. Its worst paths run from the sequencer to
 the master encoder across the band, whose routed wires are much longer
 than the Steiner estimates on which the stage made its threshold swaps.
-Neither run had been signed off at this commit.
+T54's sign-off had not ended at this commit, so the engine's recorded run
+is still T48d.
 
 The figures of the table below that name P19 or T48d come from the last
 signed-off layouts, which were built from the RTL before commit 467ee84.
-P19 is the slice after its ECO stage
+P19 was the slice after its ECO stage
 and LVT swaps on the routed database, T48d the engine's run T46 through its
 ECO stage (`flow/eco_top.tcl`), which swaps cells to LVT for setup,
 repairs hold on the extracted wires and routes only the changed nets.
@@ -65,14 +68,14 @@ them (records in `runs/`).
 |------------------------------------------|--------------------|---------------------|-----|
 | Sustained lookup rate, one engine        | 3.99 per ns or more | 4.0 per ns          | bench test=workload (signoff bench) |
 | Latency, request to result               | 14 cycles, fixed   | checked on every result | bench, every run |
-| Setup and hold, flat, SS and FF          | met                | flat: -129.9 ps setup at SS (error collector; -5.4 ns in all), +216.7 ps at FF, hold -4.6 ps at SS on one endpoint and met at FF; slice alone +22.1 ps setup, +6.9 ps hold | T48d with P19, P19 |
+| Setup and hold, flat, SS and FF          | met                | flat: -129.9 ps setup at SS (error collector; -5.4 ns in all), +216.7 ps at FF, hold -4.6 ps at SS on one endpoint and met at FF; slice alone +22.3 ps setup, +9.7 ps hold | T48d with P19, P22 |
 | H-tree tap arrivals                      | within 10 ps       | 3.2 ps at SS and 3.1 ps at FF, flat, extracted | T48d with P19 |
 | Insertion delay                          | 595 ps or less     | 502.0 ps at SS, flat (618.3 ps in T43) | T48d with P19, T43 |
 | Skew across the hierarchy                | 100 ps or less     | 147.9 ps at SS, 82.5 ps at FF, flat, SRAMs included (a slice's level-1 SRAM against the error collector's queue registers) | T48d with P19 |
-| Hold buffers                             | under 8% of cell area | slice 4.33%, engine 4.11% | P19, T48d |
-| SLVT cells                               | 25% or less        | 0% at both levels   | P19, T48d |
-| Static IR drop per rail                  | 3% (0.5% slice, 2.5% top) | slice 0.27% VDD, 0.28% VSS; engine 6.27% VDD, 7.52% VSS on T48d's grid, at the node that the analysis gives each slice's supply; 2.00% VDD and 1.96% VSS with the committed grid and slice straps in pieces, rebuilt on T46's layout (a diagnostic, not a routed run) | P19, T48d, G1 |
-| Slice utilization                        | 52%                | 51.0% (routed)      | P19 |
+| Hold buffers                             | under 8% of cell area | slice 4.42%; engine 3.82% at the final stage of T54, 4.11% signed off in T48d | P22, T54, T48d |
+| SLVT cells                               | 25% or less        | 0% at both levels   | P22, T54 |
+| Static IR drop per rail                  | 3% (0.5% slice, 2.5% top) | slice 0.31%; engine 6.27% VDD, 7.52% VSS on T48d's grid, at the node that the analysis gives each slice's supply; 2.00% VDD and 1.96% VSS with the committed grid and slice straps in pieces, rebuilt on T46's layout (a diagnostic, not a routed run) | P22, T48d, G1 |
+| Slice utilization                        | 52%                | 51.0% (routed)      | P22 |
 | Band utilization                         | 55%                | 58.4% routed with the ECO stage's hold buffers, above the floorplan check's 3 points (57.6% before it) | T48d, T46 |
 
 ## Using the repository

@@ -176,7 +176,7 @@ from its bumps, and any drop above the bumps belongs to the chip. The SRAM
 power used for the IR analysis rests on the specification's estimates of 8,
 5 and 3 mW per SRAM. Sign-off's power check takes its activity from the
 testbench's workload run and reads 373.6 mW for the engine (run T48d) and
-74.8 mW for one slice (run P19), SRAMs included. Both figures rest on the
+74.8 mW for one slice (run P22), SRAMs included. Both figures rest on the
 SRAM models and are estimates.
 
 9 Views

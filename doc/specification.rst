@@ -1062,22 +1062,25 @@ selects among 16 words. ``CONFIG`` reports the value to software.
 =========
 
 Both levels are routed to GDS, and neither is signed off. The slice's
-recorded run is P19, repaired on its routed database by the ECO stage and
-LVT swaps. The engine's is T48d, which takes T46's routed layout through
-the engine's ECO stage and is signed off with P19's slice. Their sign-off
-figures are listed below.
+recorded run is P22, built from synthesis on the current RTL and repaired
+on its routed database by the ECO stage and LVT swaps. The engine's is
+T48d, which takes T46's routed layout, built from the RTL before commit
+467ee84, through the engine's ECO stage and is signed off with P19's
+slice. The engine's run on the current RTL, T54, was routed through its
+ECO stage and reads -253.5 ps of setup at SS on its extracted wires. The
+sign-off figures are listed below.
 
 .. table:: Recorded runs at sign-off
 
    ============================  ==================  ========================
-   Figure                        Slice, run P19      Engine, run T48d
+   Figure                        Slice, run P22      Engine, run T48d
    ============================  ==================  ========================
    Routed outline                132.03 x 170.91 um  553.23 x 192.51 um
-   Setup, SS                     +22.1 ps            -129.9 ps, 145 endpoints
+   Setup, SS                     +22.3 ps            -129.9 ps, 145 endpoints
    Setup, TT and FF              met                 met
-   Hold, FF                      +6.9 ps             +10.3 ps
-   Pins over the slew limit, SS  187                 418
-   Static IR drop, VDD and VSS   0.27% and 0.28%     6.27% and 7.52%
+   Hold, FF                      +9.7 ps             +10.3 ps
+   Pins over the slew limit, SS  148                 418
+   Static IR drop                0.31%               6.27% and 7.52%
    Power, bench workload         74.8 mW             373.6 mW
    ============================  ==================  ========================
 
@@ -1086,8 +1089,9 @@ hold by 4.6 ps on one endpoint at SS. Its insertion delay is 502.0 ps and
 its skew 147.9 ps, against the specification's 100 ps. The engine's drop is
 that of T46's grid, and the committed grid gives 2.00% and 1.96% on T46's
 layout (diagnostic G1). The slice is also open on its port-register skew
-(60.3 ps), the slew at two clock pins, one LVS short group and 48 router and
-6 DRC markers. Sign-off's LVS of the engine ran out of memory and has not
-completed (runs T35 and T36b). Figures that rest on the SRAMs' typical-only
-models and abstracts, power included, are estimates. The runs are recorded
-in ``runs/``, and every open item stands in ``signoff/pending``.
+(53.3 ps), the slew at one clock pin, 114 router markers with 5 LVS short
+groups at them, and 2 DRC markers. Sign-off's LVS of the engine ran out of
+memory and has not completed (runs T35 and T36b). Figures that rest on the
+SRAMs' typical-only models and abstracts, power included, are estimates.
+The runs are recorded in ``runs/``, and every open item stands in
+``signoff/pending``.

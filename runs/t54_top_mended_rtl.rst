@@ -152,3 +152,37 @@ the wire that the half-perimeter gives. The encoder's cone is spread along
 the strip by the placement, and the routed detours in the band add the
 rest. The final stage counts 1,470 hold buffers, 3.82% of the cell
 area, and 10.4% of the cells in the L flavour.
+
+4. T54's first sign-off checks
+------------------------------
+
+T54's sign-off, with P22's views, was still running at this commit. Its
+first checks read:
+
+.. code-block:: text
+
+   FAIL  parasitics   2 of 25631 loaded nets have no or partial parasitics: _02816_, _03313_
+   OPEN  electrical   slew/func/SS: 623 pins over; worst _21812_/A1 0.6181 ns
+   OPEN  slack        setup/func/SS: -0.25901 ns, op_table_q[0] to code_q[60]; 399 of 10625 endpoints
+                      output_setup/func/SS: -0.083205 ns, u_bc_pipe.g_slice[1].rst_q to req1_ready; 3 of 202
+
+The last line is the reset gate's path across the slice, which the
+engine's flow never timed, because it treats the slices as black boxes.
+Timed with P22's Liberty at SS on T54's extracted wires, it reads::
+
+    37.5    0.0  488.3 ^ u_bc_pipe.g_slice[1].rst_q$_DFF_P_/CLK
+     1.5   40.3   95.2  583.4 ^ u_bc_pipe.g_slice[1].rst_q$_DFF_P_/QN
+    35.8  291.5  130.5  713.9 ^ place8205/Y (BUFx2_ASAP7_75t_R)
+     9.1  150.2  103.4  817.3 v _17184_/Y (INVx1_ASAP7_75t_L)
+     0.8   15.1  159.6  976.9 v u_slice1/req_ready (nhe_slice)
+     5.1   26.5   49.6 1026.5 v output98/Y (BUFx4_ASAP7_75t_R)
+                        -90.7   slack (VIOLATED)
+
+with -58.3 ps on ``req2_ready``, -11.7 ps on ``req3_ready`` and +44.7 ps
+on ``req0_ready``. The slice pin is reached 351 ps after the mean clock
+arrival, against the slice's 150 ps budget for ``rst_n``, through a BUFx2
+that drives 35.8 fF and an INVx1. The slice's own side (159.6 ps) is
+within its 270 ps. The band's reset copy needs a stronger driver into its
+slice pin, which the engine's repair will only make once it times the
+slice pins against the slice's budgets.
+

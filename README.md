@@ -28,7 +28,10 @@ wires, with 198 router markers. Its worst paths run from the sequencer to
 the master encoder across the band, whose routed wires are much longer
 than the Steiner estimates on which the stage made its threshold swaps.
 T54's sign-off had not ended at this commit, so the engine's recorded run
-is still T48d.
+is still T48d. Its first checks read -259.0 ps at SS and -83.2 ps on
+`req1_ready`: the band's reset copy reaches the slice's `rst_n` pin
+351 ps after the mean clock arrival against the slice's 150 ps budget,
+because the engine's flow does not time paths through the slices.
 
 The figures of the table below that name P19 or T48d come from the last
 signed-off layouts, which were built from the RTL before commit 467ee84.

@@ -40,7 +40,7 @@ endef
 FORCE:
 
 .PHONY: FORCE synth floorplan pdn scan place congestion image abstract flow-settings clean_level \
-        stitch cts grt route eco vt final gds views
+        stitch cts grt route eco reset vt final gds views
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -222,8 +222,8 @@ ECO_SCRIPT ?= flow/eco.tcl
 export ECO_ROUTE_ITERATIONS ?= $(DETAIL_ROUTE_ITERATIONS)
 ECO_THREADS ?= $(FLOW_THREADS)
 
-$(BUILD_DIR)/hash/eco: $(BUILD_DIR)/6_2_route.odb $(ECO_SCRIPT) flow/guides.tcl $(ROUTE_GUIDE_SCRIPT) \
-                        $(ROUTE_INPUTS) FORCE
+$(BUILD_DIR)/hash/eco: $(BUILD_DIR)/6_2_route.odb $(ECO_SCRIPT) flow/eco_route.tcl flow/guides.tcl \
+                        $(ROUTE_GUIDE_SCRIPT) $(ROUTE_INPUTS) FORCE
 	$(call update_hash,$(ROUTE_SETTINGS) DETAIL_ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS ECO_THREADS)
 
 $(BUILD_DIR)/6_3_eco.odb: $(BUILD_DIR)/hash/eco
@@ -231,6 +231,19 @@ $(BUILD_DIR)/6_3_eco.odb: $(BUILD_DIR)/hash/eco
 	@cat $(BUILD_DIR)/reports/6_3_eco_summary.rpt
 
 eco: $(BUILD_DIR)/6_3_eco.odb
+
+# Drivers of the slice reset pins, sized against the slices' own views
+RESET_LIBS := $(foreach corner,SS FF,$(SLICE_BUILD)/$(SLICE_MASTER)_$(corner).lib)
+
+$(BUILD_DIR)/hash/reset: $(BUILD_DIR)/6_3_eco.odb flow/eco_reset.tcl flow/eco_route.tcl $(RESET_LIBS) \
+                          $(ROUTE_INPUTS) FORCE
+	$(call update_hash,HOLD_MARGIN_PS DONT_USE_CELLS ECO_ROUTE_ITERATIONS)
+
+$(BUILD_DIR)/6_4_reset.odb: $(BUILD_DIR)/hash/reset
+	$(call run_logged,$(OPENROAD_TCL) flow/eco_reset.tcl,6_4_reset)
+	@cat $(BUILD_DIR)/reports/6_4_reset_summary.rpt
+
+reset: $(BUILD_DIR)/6_4_reset.odb
 
 # LVT swaps on the paths that still miss setup
 $(BUILD_DIR)/hash/vt: $(BUILD_DIR)/6_3_eco.odb flow/eco_vt.tcl flow/eco_vt_apply.tcl $(ROUTE_INPUTS) FORCE
@@ -333,6 +346,9 @@ $(SLICE_BUILD)/nhe_slice.lef $(SLICE_BUILD)/outline.json &:
 
 $(SLICE_BUILD)/4_3_stitch_chains.json:
 	$(MAKE) --no-print-directory -f mk/flow.mk stitch LEVEL=nhe_slice
+
+$(SLICE_BUILD)/nhe_slice_%.lib:
+	$(MAKE) --no-print-directory -f mk/flow.mk $@ LEVEL=nhe_slice BUILD_DIR=$(SLICE_BUILD)
 endif
 
 # Settings as the floorplan check reads them

@@ -188,3 +188,9 @@ export ECO_ROUTE_ITERATIONS := 6
 # The stage's router takes about 3.4 GB a thread in its last round and
 # peaked at 16.9 GB on three threads (run T48d), so it keeps to three.
 ECO_THREADS := 3
+
+# The slices gate req_ready with their rst_n, a path that the engine's
+# stages do not see, since they read no slice timing view. The reset stage
+# sizes the band's drivers of those pins against the slices' views, and
+# fill starts from its database.
+export FINAL_SOURCE := 6_4_reset.odb

@@ -1,0 +1,222 @@
+# ===========================================================================
+# eco_reset.tcl : slice reset drivers sized on the routed engine
+# ===========================================================================
+
+source flow/load.tcl
+source flow/reports.tcl
+source flow/corners.tcl
+set started [clock seconds]
+
+# The slices' own timing views are read ahead of the database, so that
+# the reset paths through each slice to its req_ready are timed.
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+define_corners slow fast
+foreach {corner libs view} [list slow $::env(SS_LIBS) SS fast $::env(FF_LIBS) FF] {
+    foreach lib [concat $libs $::env(MACRO_LIBS) $::env(SLICE_BUILD)/$::env(SLICE_MASTER)_$view.lib] {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $::env(BUILD_DIR)/6_3_eco.odb
+source flow/eco_route.tcl
+
+set ::SIGNOFF_MODE func
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+
+set report_dir $::env(BUILD_DIR)/reports
+file mkdir $report_dir
+set block [ord::get_db_block]
+set summary [open $report_dir/6_4_reset_summary.rpt w]
+
+proc elapsed {} {
+    return [expr {[clock seconds] - $::started}]
+}
+
+# ---------------------------------------------------------------------------
+# Extracted wires
+# ---------------------------------------------------------------------------
+
+read_extracted_copy [info script] $::env(BUILD_DIR)/6_4_reset_before.spef
+
+# ---------------------------------------------------------------------------
+# Reset chains
+# ---------------------------------------------------------------------------
+
+# The buffers and inverters from a slice's rst_n pin back to the band's
+# reset copy, register end first
+proc driver_chain {iterm} {
+    set chain {}
+    while {1} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} {
+            break
+        }
+        set chain [linsert $chain 0 $inst]
+        set iterm [$inst findITerm A]
+    }
+    return $chain
+}
+
+# Worst slack of every path through a chain's outputs. Each path search
+# frees the paths of the one before, so the slack is read at once.
+proc chain_slack {chain side corner} {
+    set worst 1e9
+    foreach inst $chain {
+        set pin [get_pins [$inst getName]/Y]
+        set paths [find_timing_paths -through $pin -path_delay $side -scenes $corner]
+        if {[llength $paths]} {
+            set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}]
+        }
+    }
+    return $worst
+}
+
+# Sizes of one buffer or inverter in its own threshold flavour, less the
+# barred cells
+proc cell_sizes {master} {
+    regexp {^(BUF|INV)x[0-9]+f?_ASAP7_75t_([A-Z]+)$} $master -> family flavour
+    set sizes {}
+    foreach cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$flavour] {
+        set name [get_name $cell]
+        set barred 0
+        foreach pattern $::env(DONT_USE_CELLS) {
+            if {[string match $pattern $name]} {
+                set barred 1
+            }
+        }
+        if {!$barred && [lsearch -exact $sizes $name] < 0} {
+            lappend sizes $name
+        }
+    }
+    return $sizes
+}
+
+# ---------------------------------------------------------------------------
+# Sizing
+# ---------------------------------------------------------------------------
+
+# The band's reset copy reaches each slice's rst_n through the buffers that
+# synthesis and placement gave it, and the slice gates req_ready with that
+# pin. Each cell of the chain takes, in two passes from the register end,
+# the size with the best setup slack through the chain that keeps hold at
+# FF above the margin, the smallest one within 2 ps of that best.
+set before [net_signatures]
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [list [[$inst getMaster] getName] [master_key [$inst getMaster]]]
+}
+
+set chains {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(SLICE_MASTER)} {
+        lappend chains [$inst getName] [driver_chain [$inst findITerm rst_n]]
+    }
+}
+
+set resized 0
+foreach {slice chain} $chains {
+    set setup_before [chain_slack $chain max slow]
+    set hold_before [chain_slack $chain min fast]
+    set cells_before [lmap inst $chain {[$inst getMaster] getName}]
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        foreach inst $chain {
+            set name [$inst getName]
+            set trials {}
+            foreach size [cell_sizes [[$inst getMaster] getName]] {
+                replace_cell $name $size
+                set hold [chain_slack $chain min fast]
+                if {$hold >= $::env(HOLD_MARGIN_PS)} {
+                    lappend trials [list $size [chain_slack $chain max slow] \
+                        [get_property [lindex [get_lib_cells */$size] 0] area]]
+                }
+            }
+            set best [lindex [lsort -real -decreasing -index 1 $trials] 0 1]
+            set near {}
+            foreach trial $trials {
+                if {[lindex $trial 1] >= $best - 2.0} {
+                    lappend near $trial
+                }
+            }
+            set choice [lindex [lsort -real -index 2 $near] 0 0]
+            replace_cell $name $choice
+        }
+    }
+    set cells_after [lmap inst $chain {[$inst getMaster] getName}]
+    set line [format "%-9s setup %7.1f -> %7.1f ps  hold %7.1f -> %7.1f ps  %s -> %s" $slice $setup_before \
+        [chain_slack $chain max slow] $hold_before [chain_slack $chain min fast] \
+        [join $cells_before ,] [join $cells_after ,]]
+    puts $summary $line
+    utl::info FLW 140 "reset: $line"
+    foreach old $cells_before new $cells_after {
+        if {$old ne $new} {
+            incr resized
+        }
+    }
+}
+puts $summary "cells resized      $resized"
+flush $summary
+
+# ---------------------------------------------------------------------------
+# Legalize and route
+# ---------------------------------------------------------------------------
+
+# Only the resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set unchanged [expr {[dict exists $masters $name]
+                         && [lindex [dict get $masters $name] 1] == [master_key [$inst getMaster]]}]
+    if {[$inst getPlacementStatus] eq "PLACED" && $unchanged} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+lassign [guide_changed_nets $before] changed guides
+puts $summary "nets changed       $changed"
+utl::info FLW 141 "reset: $changed nets changed, $guides guides at [elapsed] s"
+
+set joined [join_pin_seams]
+puts $summary "seams joined       $joined"
+
+set markers [route_changed_nets $report_dir/6_4_reset_drc.rpt]
+write_db $::env(BUILD_DIR)/6_4_reset.odb
+puts $summary "router markers     $markers"
+utl::info FLW 142 "reset: routed with $markers markers at [elapsed] s"
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+
+extract_wires $::env(BUILD_DIR)/6_4_reset_after.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(BUILD_DIR)/6_4_reset_after.spef
+}
+foreach {slice chain} $chains {
+    set line [format "%-9s routed setup %7.1f ps  hold %7.1f ps" $slice [chain_slack $chain max slow] \
+        [chain_slack $chain min fast]]
+    puts $summary $line
+    utl::info FLW 143 "reset: $line"
+}
+foreach {corner side} {slow max fast min} {
+    set worst [get_property [lindex [find_timing_paths -path_delay $side -scenes $corner] 0] slack]
+    puts $summary [format "worst %-5s %-3s     %7.1f ps" $corner $side $worst]
+}
+write_stage_reports 6_4_reset
+puts $summary "reset              [elapsed] s"
+close $summary
+utl::info FLW 144 "reset: [elapsed] s"

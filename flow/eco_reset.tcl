@@ -47,7 +47,7 @@ read_extracted_copy [info script] $::env(BUILD_DIR)/6_4_reset_before.spef
 # ---------------------------------------------------------------------------
 
 # The buffers and inverters from a slice's rst_n pin back to the band's
-# reset copy, register end first
+# reset copy, led by that register
 proc driver_chain {iterm} {
     set chain {}
     while {1} {
@@ -56,10 +56,10 @@ proc driver_chain {iterm} {
             break
         }
         set inst [$driver getInst]
+        set chain [linsert $chain 0 $inst]
         if {![regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} {
             break
         }
-        set chain [linsert $chain 0 $inst]
         set iterm [$inst findITerm A]
     }
     return $chain
@@ -70,33 +70,45 @@ proc driver_chain {iterm} {
 proc chain_slack {chain side corner} {
     set worst 1e9
     foreach inst $chain {
-        set pin [get_pins [$inst getName]/Y]
-        set paths [find_timing_paths -through $pin -path_delay $side -scenes $corner]
-        if {[llength $paths]} {
-            set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            set paths [find_timing_paths -through $pin -path_delay $side -scenes $corner]
+            if {[llength $paths]} {
+                set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}]
+            }
         }
     }
     return $worst
 }
 
-# Sizes of one buffer or inverter in its own threshold flavour, less the
-# barred cells
-proc cell_sizes {master} {
-    regexp {^(BUF|INV)x[0-9]+f?_ASAP7_75t_([A-Z]+)$} $master -> family flavour
-    set sizes {}
-    foreach cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$flavour] {
-        set name [get_name $cell]
-        set barred 0
-        foreach pattern $::env(DONT_USE_CELLS) {
-            if {[string match $pattern $name]} {
-                set barred 1
+# Cells a chain member may take: a buffer or inverter of any size in the R
+# or L flavour, the register only its L twin, which keeps its outline and
+# wires. An L cell counts a little larger, so that an R cell of the same
+# size and nearly the same slack is kept.
+proc cell_choices {master} {
+    if {![regexp {^(BUF|INV)x[0-9]+f?_ASAP7_75t_[A-Z]+$} $master -> family]} {
+        regsub {_ASAP7_75t_[A-Z]+$} $master {} base
+        return [list [list $master 0.0] [list ${base}_ASAP7_75t_L 0.001]]
+    }
+    set choices {}
+    foreach flavour {R L} {
+        foreach cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$flavour] {
+            set name [get_name $cell]
+            set barred 0
+            foreach pattern $::env(DONT_USE_CELLS) {
+                if {[string match $pattern $name]} {
+                    set barred 1
+                }
+            }
+            if {!$barred && [lsearch -exact -index 0 $choices $name] < 0} {
+                lappend choices [list $name [expr {[get_property $cell area] + ($flavour eq "L" ? 0.001 : 0.0)}]]
             }
         }
-        if {!$barred && [lsearch -exact $sizes $name] < 0} {
-            lappend sizes $name
-        }
     }
-    return $sizes
+    return $choices
 }
 
 # ---------------------------------------------------------------------------
@@ -105,8 +117,8 @@ proc cell_sizes {master} {
 
 # The band's reset copy reaches each slice's rst_n through the buffers that
 # synthesis and placement gave it, and the slice gates req_ready with that
-# pin. Each cell of the chain takes, in two passes from the register end,
-# the size with the best setup slack through the chain that keeps hold at
+# pin. Each member of the chain takes, in two passes from the register,
+# the cell with the best setup slack through the chain that keeps hold at
 # FF above the margin, the smallest one within 2 ps of that best.
 set before [net_signatures]
 set masters [dict create]
@@ -129,14 +141,19 @@ foreach {slice chain} $chains {
     for {set pass 1} {$pass <= 2} {incr pass} {
         foreach inst $chain {
             set name [$inst getName]
+            set current [[$inst getMaster] getName]
             set trials {}
-            foreach size [cell_sizes [[$inst getMaster] getName]] {
-                replace_cell $name $size
+            foreach choice [cell_choices $current] {
+                lassign $choice cell area
+                replace_cell $name $cell
                 set hold [chain_slack $chain min fast]
                 if {$hold >= $::env(HOLD_MARGIN_PS)} {
-                    lappend trials [list $size [chain_slack $chain max slow] \
-                        [get_property [lindex [get_lib_cells */$size] 0] area]]
+                    lappend trials [list $cell [chain_slack $chain max slow] $area]
                 }
+            }
+            if {![llength $trials]} {
+                replace_cell $name $current
+                continue
             }
             set best [lindex [lsort -real -decreasing -index 1 $trials] 0 1]
             set near {}
@@ -213,7 +230,7 @@ foreach {slice chain} $chains {
     utl::info FLW 143 "reset: $line"
 }
 foreach {corner side} {slow max fast min} {
-    set worst [get_property [lindex [find_timing_paths -path_delay $side -scenes $corner] 0] slack]
+    set worst [get_property [lindex [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack] 0] slack]
     puts $summary [format "worst %-5s %-3s     %7.1f ps" $corner $side $worst]
 }
 write_stage_reports 6_4_reset

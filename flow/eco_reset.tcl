@@ -42,6 +42,12 @@ proc elapsed {} {
 
 read_extracted_copy [info script] $::env(BUILD_DIR)/6_4_reset_before.spef
 
+# The router left a few nets short of a load (on T54 the wires of _02816_
+# and _03313_ end on M1 beside a sink pin), so they are routed again with
+# the resized cells' nets.
+set unrouted [open_nets]
+puts $summary "nets not reached   [llength $unrouted] [join $unrouted ,]"
+
 # ---------------------------------------------------------------------------
 # Reset chains
 # ---------------------------------------------------------------------------
@@ -203,7 +209,7 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-lassign [guide_changed_nets $before] changed guides
+lassign [guide_changed_nets $before $unrouted] changed guides
 puts $summary "nets changed       $changed"
 utl::info FLW 141 "reset: $changed nets changed, $guides guides at [elapsed] s"
 
@@ -223,6 +229,8 @@ extract_wires $::env(BUILD_DIR)/6_4_reset_after.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(BUILD_DIR)/6_4_reset_after.spef
 }
+set unrouted [open_nets]
+puts $summary "nets not reached   [llength $unrouted] [join $unrouted ,]"
 foreach {slice chain} $chains {
     set line [format "%-9s routed setup %7.1f ps  hold %7.1f ps" $slice [chain_slack $chain max slow] \
         [chain_slack $chain min fast]]

@@ -32,6 +32,39 @@ if {[info exists ::env(ECO_EXTRACT_ONLY)]} {
     exit
 }
 
+# Signal nets with a load whose extraction gave no parasitics at all,
+# which are routes that never reached a load. Ports that nothing reads are
+# left out. A report that cannot be read stops the stage.
+proc open_nets {} {
+    with_output_to_variable report {report_parasitic_annotation -report_unannotated}
+    set section ""
+    set nets {}
+    foreach line [split $report "\n"] {
+        if {[regexp {^Found [0-9]+ (unannotated|partially unannotated) drivers} $line -> section]} {
+            continue
+        }
+        if {$section ne "unannotated" || ![regexp {^ (\S+)$} $line -> driver]} {
+            continue
+        }
+        set pin [get_pins -quiet $driver]
+        set port [[ord::get_db_block] findBTerm [string map {\\ ""} $driver]]
+        if {[llength $pin]} {
+            set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+        } elseif {$port ne "NULL"} {
+            set net [$port getNet]
+        } else {
+            utl::error FLW 145 "eco: driver $driver of the annotation report not found"
+        }
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend nets [$net getName]
+        }
+    }
+    if {$section eq ""} {
+        utl::error FLW 146 "eco: the parasitic annotation report has no driver counts"
+    }
+    return $nets
+}
+
 # Pins of every signal net with their cells' places and masters, so that
 # the nets that the repair changed can be told from the others
 proc net_signature {net} {
@@ -148,9 +181,9 @@ proc pin_cell {object short_stack} {
 }
 
 # Every kept net loses its guides, so that the track assignment and the
-# router's first rounds take only the changed nets. Returns the number of
-# changed nets and of guides.
-proc guide_changed_nets {before} {
+# router's first rounds take only the changed nets and those forced by
+# name. Returns the number of changed nets and of guides.
+proc guide_changed_nets {before {forced {}}} {
     set block [ord::get_db_block]
     set grid [$block getGCellGrid]
     set ::grid_x [$grid getGridX]
@@ -174,7 +207,8 @@ proc guide_changed_nets {before} {
         foreach guide [$net getGuides] {
             odb::dbGuide_destroy $guide
         }
-        if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} {
+        if {[lsearch -exact $forced $name] < 0 && [dict exists $before $name]
+            && [dict get $before $name] eq [net_signature $net]} {
             continue
         }
         set wire [$net getWire]

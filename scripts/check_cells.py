@@ -50,7 +50,10 @@ path = arguments.database
 if path is None:
     try:
         with open(f"signoff/{arguments.level}.toml", "rb") as config:
-            path = tomllib.load(config)["files"]["odb"]
+            settings = tomllib.load(config)
+        path = settings["files"]["odb"]
+        for name, value in settings.get("vars", {}).items():
+            path = path.replace(f"${name}", value)
     except (OSError, KeyError, tomllib.TOMLDecodeError) as error:
         check("inputs", False, f"no files.odb in signoff/{arguments.level}.toml: {error}")
         finish()

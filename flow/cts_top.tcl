@@ -490,19 +490,55 @@ foreach index {0 1 2 3} {
 }
 
 # The step starts high, so that the first round never overshoots, and
-# comes down to the cell's own delay for the rounds that trim.
+# comes down to the chain's own stage delay, measured on the register
+# branches, for the rounds that trim.
 set step [expr {$::env(DELAY_STEP_PS) * 1.25}]
+set chains {}
 for {set round 1} {$round <= 3} {incr round} {
     estimate_parasitics -placement
+    if {$round == 2 && [dict size $chains] > 0} {
+        set total 0.0
+        set stages 0
+        dict for {driver chain} $chains {
+            lassign $chain start count
+            set total [expr {$total + [arrival $driver/A] - $start}]
+            incr stages $count
+        }
+        set step [expr {$total / $stages}]
+    }
     set added 0
     dict for {index drivers} $branches {
         set target [expr {[arrival u_slice$index/$::env(CLOCK_PORT)] + $::env(SLICE_INSERTION_PS)}]
+
+        # Register branch
+        set reference $target
+        dict for {driver sinks} $drivers {
+            lassign $sinks registers srams gated
+            if {[dict size $gated] > 0 || [llength $srams] > 0 || [llength $registers] == 0} {
+                continue
+            }
+            set start [arrival $driver/A]
+            set count [rounded_steps [expr {$target - [mean_arrival $registers]}] $step]
+            delay_pin $driver/A $count
+            incr added $count
+            if {$round == 1 && $count > 0} {
+                dict set chains $driver [list $start $count]
+            }
+            set reference [mean_arrival $registers]
+        }
+
+        # Gate and SRAM branches
+        # A chain moves its branch in whole stages of about 19 ps, so the
+        # register branch can end half a stage from the slice's insertion.
+        # The gated registers are matched to the register branch as built,
+        # because 139 of the band's 300 worst paths in run T54 launched from
+        # a register branch and ended below a gate of the same column.
         dict for {driver sinks} $drivers {
             lassign $sinks registers srams gated
             if {[dict size $gated] > 0} {
                 set shifts {}
                 dict for {gate loads} $gated {
-                    dict set shifts $gate [expr {$target - [mean_arrival $loads]}]
+                    dict set shifts $gate [expr {$reference - [mean_arrival $loads]}]
                 }
                 set common [rounded_steps [tcl::mathfunc::min {*}[dict values $shifts]] $step]
                 delay_pin $driver/A $common
@@ -516,10 +552,6 @@ for {set round 1} {$round <= 3} {incr round} {
                 set count [rounded_steps [expr {$target - $::env(SRAM_LEAD_PS) - [mean_arrival $srams]}] $step]
                 delay_pin $driver/A $count
                 incr added $count
-            } elseif {[llength $registers] > 0} {
-                set count [rounded_steps [expr {$target - [mean_arrival $registers]}] $step]
-                delay_pin $driver/A $count
-                incr added $count
             }
         }
     }
@@ -528,7 +560,9 @@ for {set round 1} {$round <= 3} {incr round} {
         break
     }
     legalize
-    set step $::env(DELAY_STEP_PS)
+    if {$round == 1} {
+        set step $::env(DELAY_STEP_PS)
+    }
 }
 utl::info FLW 62 "cts: $chain_count delay buffers in all"
 
@@ -734,14 +768,23 @@ estimate_parasitics -placement
 set clock_report $report_dir/5_cts_clock.rpt
 set stream [open $clock_report w]
 puts $stream "Clock arrivals at the slow corner with placement parasitics (ps)\n"
-puts $stream [format "%-6s %8s %10s %10s %10s %8s %10s" leaf tap reg_mean reg_min reg_max skew sram_mean]
+puts $stream [format "%-6s %8s %10s %10s %10s %8s %10s %10s %10s" leaf tap reg_mean reg_min reg_max skew \
+    ungated gated sram_mean]
 dict for {index drivers} $branches {
     set pins {}
     set srams {}
+    set ungated {}
+    set gated_pins {}
     dict for {driver sinks} $drivers {
         lassign $sinks registers more_srams gated
         lappend pins {*}$registers {*}[concat {*}[dict values $gated]]
+        lappend ungated {*}$registers
+        lappend gated_pins {*}[concat {*}[dict values $gated]]
         lappend srams {*}$more_srams
+    }
+    set means {}
+    foreach group [list $ungated $gated_pins] {
+        lappend means [expr {[llength $group] > 0 ? [format %.1f [mean_arrival $group]] : "-"}]
     }
     set times [lmap iterm $pins {arrival [pin_name $iterm]}]
     set sum 0.0
@@ -754,9 +797,9 @@ dict for {index drivers} $branches {
     if {[llength $srams] > 0} {
         set sram [format %.1f [mean_arrival $srams]]
     }
-    puts $stream [format "%-6s %8.1f %10.1f %10.1f %10.1f %8.1f %10s" $index \
+    puts $stream [format "%-6s %8.1f %10.1f %10.1f %10.1f %8.1f %10s %10s %10s" $index \
         [arrival u_slice$index/$::env(CLOCK_PORT)] [expr {$sum / [llength $times]}] $low $high \
-        [expr {$high - $low}] $sram]
+        [expr {$high - $low}] {*}$means $sram]
 }
 close $stream
 file delete $report_dir/5_cts_timing.rpt

@@ -266,6 +266,75 @@ if {$read_held == 0} {
 }
 utl::info FLW 77 "$read_held master read registers held by their east SRAMs in [dict size $read_groups] groups"
 
+# The master encoder reads the data register, which the decoder keeps
+# beside the read register east of the east master pair. Left free, the
+# code and flip registers stood west of the pair (x = 277 to 326 um, the
+# data register at 431 to 481 um), so the encoder's XOR trees and its
+# table select crossed the pair on wires routed at about twice their
+# estimate, and the encode paths missed setup by up to 253 ps after
+# routing (run T54). The code and flip registers are therefore held in
+# one block east of the pair, in the eight rows below the read register,
+# the high bits nearest the pair as the read register has them. Only the
+# code register's outputs, which reach the write registers through one XOR
+# and the broadcast centres directly, then cross the pair. Held above the
+# pair, the block's west half took its gated clock from the column west of
+# the pair on a global route of 86 fF, 145 ps late (run T55b).
+set pair_east 0
+foreach sram $east_srams {
+    if {[lindex $sram 1] == 128} {
+        set pair_east [expr {max($pair_east, [lindex $sram 3])}]
+    }
+}
+set code_registers {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[$inst isFixed]
+        || ![regexp {^u_master_tables\.(?:code|flip)_q\[(\d+)\]\$} $name -> bit]} {
+        continue
+    }
+    lappend code_registers [list $bit $inst]
+}
+if {[llength $code_registers] == 0} {
+    utl::error FLW 84 "place: no master code register found"
+}
+set index 0
+foreach member [lsort -integer -decreasing -index 0 $code_registers] {
+    set inst [lindex $member 1]
+    set width [[$inst getMaster] getWidth]
+    set x [expr {$pair_east + $halo + ($index / 8) * 2 * $width}]
+    $inst setLocation $x [expr {[$core yMax] - (17 + $index % 8) * $row_height}]
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+    incr index
+}
+utl::info FLW 79 "$index master code and flip registers held east of the east master pair"
+
+# The liveness master's event and set registers write the liveness bits,
+# which all stand west of the keep-out. Left free, they stood just east of
+# it, on the clock column east of the keep-out, and their paths to the
+# word gates' enables missed setup at the global route (set_group_q at
+# x = 284 um in run T54, event_valid_q at 278 um and -241 ps in run T55c).
+# They are held beside the keep-out on its west side, in the top eight
+# rows.
+set live_held 0
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[$inst isFixed]
+        || ![regexp {^u_live_master\.(?:event|set)_(?:valid|up|group|done)_q(?:\[\d+\])?\$} $name]} {
+        continue
+    }
+    set width [[$inst getMaster] getWidth]
+    set x [expr {[$keepout_box xMin] - $halo - (1 + $live_held / 8) * 2 * $width}]
+    $inst setLocation $x [expr {[$core yMax] - (1 + $live_held % 8) * $row_height}]
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+    incr live_held
+}
+if {$live_held == 0} {
+    utl::error FLW 85 "place: no liveness master event register found"
+}
+utl::info FLW 86 "$live_held liveness master event and set registers held west of the keep-out"
+
 # ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------

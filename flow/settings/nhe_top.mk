@@ -118,7 +118,11 @@ export CTS_ROOT_BUFFER     := BUFx12f_ASAP7_75t_L
 export CTS_FANOUT          := 30
 export CTS_CLUSTER_UM      := 40
 export DELAY_CELL          := BUFx2_ASAP7_75t_L
-export DELAY_STEP_PS       := 15
+
+# A delay chain stage adds 18.4 to 19.6 ps at SS with the late derate
+# (run T54). At 15 ps the first round's step was below it, and every
+# register branch ended 10 to 17 ps past its target.
+export DELAY_STEP_PS       := 19
 
 # Band registers are clocked at the tap plus the slice's own insertion,
 # the routed slice's mean register arrival at SS in run P7.

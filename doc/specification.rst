@@ -946,7 +946,12 @@ which keep 300 ps on each side for their clock-to-output time or setup, the
 wire to the north pins and the band-to-slice skew of section 9.4. The
 reset copy drives only its own stage and the slice pin, about 60 ps of
 clock-to-output time and 30 ps of wire at SS, so it is allowed 150 ps with
-the skew. The slice gates ``req_ready`` with ``rst_n``, which leaves 270 ps
+the skew. The engine's stages read the slices as abstracts without timing,
+so a reset stage after the ECO stage times the band side against the
+slices' views on the extracted wires. It sizes the buffers and inverters
+between each reset copy and its slice's ``rst_n``, and may give them and
+the copy the L flavour, while hold at FF stays above the 15 ps margin. The
+slice gates ``req_ready`` with ``rst_n``, which leaves 270 ps
 for that path across the slice (1,000 less 30 of uncertainty, 150 and 550).
 The budgets are listed below, and every minimum delay is 0, so that data at a
 slice port may change at the mean clock arrival and not before.
@@ -1061,37 +1066,37 @@ selects among 16 words. ``CONFIG`` reports the value to software.
 17 Status
 =========
 
-Both levels are routed to GDS, and neither is signed off. The slice's
-recorded run is P22, built from synthesis on the current RTL and repaired
-on its routed database by the ECO stage and LVT swaps. The engine's is
-T48d, which takes T46's routed layout, built from the RTL before commit
-467ee84, through the engine's ECO stage and is signed off with P19's
-slice. The engine's run on the current RTL, T54, was routed through its
-ECO stage and reads -253.5 ps of setup at SS on its extracted wires. The
+Both levels are routed to GDS, and neither is signed off. The recorded
+runs are built from synthesis on the current RTL. The slice's is P22,
+repaired on its routed database by the ECO stage and LVT swaps. The
+engine's is T54t, which takes T54's routed database through the engine's
+ECO stage and its reset stage, and is signed off with P22's views. The
 sign-off figures are listed below.
 
 .. table:: Recorded runs at sign-off
 
    ============================  ==================  ========================
-   Figure                        Slice, run P22      Engine, run T48d
+   Figure                        Slice, run P22      Engine, run T54t
    ============================  ==================  ========================
    Routed outline                132.03 x 170.91 um  553.23 x 192.51 um
-   Setup, SS                     +22.3 ps            -129.9 ps, 145 endpoints
+   Setup, SS                     +22.3 ps            -258.9 ps, 396 endpoints
    Setup, TT and FF              met                 met
    Hold, FF                      +9.7 ps             +10.3 ps
-   Pins over the slew limit, SS  148                 418
-   Static IR drop                0.31%               6.27% and 7.52%
+   Pins over the slew limit, SS  148                 620
+   Static IR drop                0.31%               2.00% and 1.96%
    Power, bench workload         74.8 mW             373.6 mW
    ============================  ==================  ========================
 
-Flat with P19's netlist and parasitics, T48d misses setup by 129.9 ps and
-hold by 4.6 ps on one endpoint at SS. Its insertion delay is 502.0 ps and
-its skew 147.9 ps, against the specification's 100 ps. The engine's drop is
-that of T46's grid, and the committed grid gives 2.00% and 1.96% on T46's
-layout (diagnostic G1). The slice is also open on its port-register skew
-(53.3 ps), the slew at one clock pin, 114 router markers with 5 LVS short
-groups at them, and 2 DRC markers. Sign-off's LVS of the engine ran out of
-memory and has not completed (runs T35 and T36b). Figures that rest on the
+Flat with P22's netlist and parasitics, T54t misses setup by 258.9 ps at
+SS in the band (the sequencer's operation register to the master
+encoder), and meets hold (+13.8 ps at SS, +9.8 ps at FF). Its insertion
+delay is 515.3 ps, its skew 158.1 ps against the specification's 100 ps,
+and its H-tree taps arrive within 11.8 ps at SS against 10 ps. The
+engine is also open on its slew pins, its router markers and shorts, and
+432 DRC markers, and the slice on its port-register skew (53.3 ps), the
+slew at one clock pin, 114 router markers with 5 LVS short groups at
+them, and 2 DRC markers. Sign-off's LVS of the engine ran out of memory
+and has not completed (runs T35 and T36b). Figures that rest on the
 SRAMs' typical-only models and abstracts, power included, are estimates.
 The runs are recorded in ``runs/``, and every open item stands in
 ``signoff/pending``.

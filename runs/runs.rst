@@ -145,6 +145,15 @@ typical-only, are estimates.
          and sign-off
    T54   top, from synthesis      7755d5e   -253.5    -16,928    +6.7       340       198     1,470 cells
          through the ECO stage
+   T54r  top, reset stage on T54  99b1143   -9.1      -          +53.9      -         198     -
+   T54s  top, reset stage on T54  ebf7b0f   -258.9    -17,157    +9.3       340       218     3,772.4
+         and sign-off
+   T54t  top, reset stage on T54  93d7cd1   -258.9    -17,360    +10.3      340       218     3,772.4
+         and sign-off
+   T55   top, global route        bf3b238+  -259.1    -10,285    -25.4      555       -       -
+   T55b  top, global route        bf3b238+  -148.6    -2,327     -108.6     488       -       -
+   T55c  top, global route        bf3b238+  -241.2    -19,350    -23.0      419       -       -
+   T55d  top, global route        bf3b238   -170.2    -9,380     -36.6      313       -       -
    ====  =======================  ========  ========  =========  =========  ========  ======  =================
 
 The records are :doc:`p1_slice_place`, :doc:`p2_slice_congestion`,
@@ -223,7 +232,7 @@ utilization; its record is :doc:`t34_top_gate_copies`.
 P18 gives sign-off's slack (hold at FF) on P13's global route, whose
 overflow it shows, the ECO route's markers and the cell area; its record
 is :doc:`p18_slice_guides`, and its guide script was committed after it.
-P19 gives the same figures for the committed guide script and is the
+P19 gives the same figures for the committed guide script and was the
 slice's recorded run; its record is the last section of
 :doc:`p18_slice_guides`.
 T35 gives sign-off's slack of the routed engine with the views of P19
@@ -236,7 +245,7 @@ T36b's global route (-360.7 ps, -172,143 ps and -119.7 ps after repair).
 T36b gives sign-off's slack of the routed engine with the views of P19
 (hold at its worst corner, FF), the flat setup TNS, its global route's
 overflow after repair, its deck's markers and the band's routed
-utilization, and is the engine's recorded run. T37 gives the global
+utilization, and was the engine's recorded run. T37 gives the global
 route's report after its repair, T38 and T38c placed slack on ideal
 clocks, and T38b, T38d and T39 the first global route's slack and
 overflow before repair (hold at FF); their area column is the band's
@@ -249,7 +258,7 @@ changed the floorplan, and T43 and T44 ran the scripts as committed. Their recor
 :doc:`t42_top_masters`. The second T43 row gives sign-off's slack of the
 routed engine with the views of P19 (hold at its worst corner, FF), the
 flat setup TNS, its global route's overflow after repair, its deck's
-markers counted as for T36b and the band's routed utilization; T43 is the
+markers counted as for T36b and the band's routed utilization; T43 was the
 engine's recorded run.
 T45 to T47 give the first global route's slack and overflow before repair
 (hold at FF), and their area column is the band's utilization at
@@ -259,7 +268,7 @@ and T47 adds register read selects decoded a cycle ahead, which was set
 back. The T46 sign-off row gives sign-off's slack of the routed engine
 with the views of P19 (hold at FF), the flat setup TNS, its global
 route's overflow after repair, its deck's markers counted as for T43 and
-the band's routed utilization; T46 is the engine's recorded run. T48 is
+the band's routed utilization; T46 was the engine's recorded run. T48 is
 the ECO stage on T46's routed database, with the stage's own slack at SS
 and hold at FF after its repair on extracted wires and before routing,
 and its cells added; its router stopped with an error, and did so again
@@ -282,7 +291,7 @@ route's slack (hold at FF); its ECO route was stopped, and its record is
 :doc:`p21_slice_pins`. T48d gives sign-off's slack of T46 after the ECO
 stage, with the views of P19 (hold at its worst corner, FF), its ECO
 route's markers being 73, T46's global route overflow, its deck's markers
-counted as for T46 and the band's routed utilization; T48d is the
+counted as for T46 and the band's routed utilization; T48d was the
 engine's recorded run, and its record is :doc:`t48d_top_eco`.
 P22 and T54 lay out both levels again on the RTL of commit 467ee84. P22
 gives sign-off's slack (hold at FF), its global route's overflow,
@@ -292,3 +301,14 @@ extracted wires (hold at FF, TNS from the final stage), its global route's
 overflow after repair, the ECO route's markers and the hold buffers that
 the final stage counts. Their record is
 :doc:`t54_top_mended_rtl`.
+T54r, T54s and T54t run the engine's reset stage on T54's ECO database.
+T54r gives the worst slack through the four reset chains on the
+extracted wires after its route (hold at FF), since its whole-engine
+line read the wrong path group, and its route's markers. T54s and T54t give sign-off's slack (hold at FF), T54's
+global route overflow, sign-off's router markers and the standard-cell
+area. T54t is the engine's recorded run, and their record is
+:doc:`t54t_top_reset_stage`.
+T55 to T55d try the band's clock chains and placement from T54's scan
+database and give the global route's slack after repair (hold before its
+repair) and overflow; T55 to T55c are steps toward the committed flow
+(marked +), and their record is :doc:`t55_top_band_grt`.

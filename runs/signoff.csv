@@ -13,16 +13,16 @@ nhe_slice,synth_cells,12036
 nhe_slice,timed_endpoints,12370
 nhe_slice,wire_length_um,253724
 nhe_top,bench_lookups_per_ns,4
-nhe_top,cell_area_um2,3796.54
+nhe_top,cell_area_um2,3772.36
 nhe_top,core_area_um2,105755
 nhe_top,die_area_um2,106502
 nhe_top,excepted_endpoints,476
 nhe_top,exceptions,10
-nhe_top,hold_slack_ns,0.010272
+nhe_top,hold_slack_ns,0.010341
 nhe_top,max_delays_ns,1
 nhe_top,period_ns,1
-nhe_top,power_mw,373.58
-nhe_top,setup_slack_ns,-0.129882
-nhe_top,synth_cells,18836
-nhe_top,timed_endpoints,21670
-nhe_top,wire_length_um,638064
+nhe_top,power_mw,373.636
+nhe_top,setup_slack_ns,-0.258867
+nhe_top,synth_cells,18948
+nhe_top,timed_endpoints,21692
+nhe_top,wire_length_um,648808

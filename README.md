@@ -10,39 +10,40 @@ copy of the tables; the top holds the register port, the update
 sequencer, the liveness master, the master copies and the broadcast bus.
 The target is ASAP7 at 1.0 GHz, about 110,000 placed cells and 40 SRAMs.
 
-![Routed engine, run T54](runs/images/top_route_t54.png)
+![Routed engine, run T54t](runs/images/top_route_t54t.png)
 
 The design is **not signed off**. Commit 467ee84 mended two RTL faults
 (the master readback of an uncorrectable word, and `reqN_ready` in the
 slices' first reset cycle), so both levels were laid out again from
 synthesis with the committed flow: the slice as run P22 and the engine as
-run T54 (record `runs/t54_top_mended_rtl.rst`).
-P22 is the slice's recorded run. After its ECO stage and threshold swaps
-it meets setup and hold at every corner in sign-off (+22.3 ps at SS,
-+9.7 ps at FF) with a static drop of 0.31%, and it is SIGNOFF OPEN on its
-114 router markers, 5 LVS short groups at those markers, 2 DRC markers,
-148 slew pins at SS and its port-register skew (53.3 ps against 50). T54
-was routed with 180 markers, and after its ECO stage it reads -253.5 ps of
-setup at SS on 343 endpoints and +6.7 ps of hold at FF on the extracted
-wires, with 198 router markers. Its worst paths run from the sequencer to
-the master encoder across the band, whose routed wires are much longer
-than the Steiner estimates on which the stage made its threshold swaps.
-T54's sign-off had not ended at this commit, so the engine's recorded run
-is still T48d. Its first checks read -259.0 ps at SS and -83.2 ps on
-`req1_ready`: the band's reset copy reaches the slice's `rst_n` pin
-351 ps after the mean clock arrival against the slice's 150 ps budget,
-because the engine's flow does not time paths through the slices.
+run T54 (record `runs/t54_top_mended_rtl.rst`). The slices now gate
+`req_ready` with their `rst_n`. The engine's placement and repair read
+the slices without timing views and so never see that path, and the
+engine's reset stage (`flow/eco_reset.tcl`) sizes the band's drivers of
+the four slice reset pins against the slices' views on the routed
+database. It also routes again the nets that the router left short of a
+load. Run T54t is that stage on T54's ECO database (record
+`runs/t54t_top_reset_stage.rst`).
 
-The figures of the table below that name P19 or T48d come from the last
-signed-off layouts, which were built from the RTL before commit 467ee84.
-P19 was the slice after its ECO stage
-and LVT swaps on the routed database, T48d the engine's run T46 through its
-ECO stage (`flow/eco_top.tcl`), which swaps cells to LVT for setup,
-repairs hold on the extracted wires and routes only the changed nets.
-Since T48d, slice pins stand clear of the supply straps, the slice
-abstract gives each strap as 2 um pieces, the band's M8 and M9 straps
-stand every 6 um, and the global route estimates the H-tree on its
-scripted paths (record `runs/t53_top_htree_grid.rst`).
+P22 and T54t are the recorded runs. P22 meets setup and hold at every
+corner in sign-off (+22.3 ps at SS, +9.7 ps at FF) with a static drop of
+0.31%, and it is SIGNOFF OPEN on its 114 router markers, 5 LVS short
+groups at those markers, 2 DRC markers, 148 slew pins at SS and its
+port-register skew (53.3 ps against 50). T54t meets hold at every corner
+and setup at TT and FF, the slice reset paths pass at SS with 35 ps or
+more, and its static drop is 2.00% on VDD and 1.96% on VSS against 2.5%.
+It misses setup at SS by 258.9 ps on 396 endpoints in the band, from the
+sequencer's `op_table_q` to the master encoder's `code_q`. The
+placement spread that cone along the band strip, and the capture
+register's gated branch is clocked about 80 ps before the launch. T54t is
+also open on 620 slew pins at SS, its router markers and shorts, 432 DRC
+markers (397 of them V6 spacing) and the macro check's tool fault.
+
+The committed flow also holds the band's clock-chain and placement changes
+of run T55d (record `runs/t55_top_band_grt.rst`), which were judged at the
+global route only: -170.2 ps after repair against T54's -225.0 ps. The
+recorded runs were built at commit 93d7cd1, before them, and a rebuild
+from this commit lays the engine out anew.
 
 Sign-off's LVS of the engine does not fit this machine: with 40 GB of
 swap behind it, it reached 70.6 GB and was stopped, and under 40 and
@@ -71,15 +72,15 @@ them (records in `runs/`).
 |------------------------------------------|--------------------|---------------------|-----|
 | Sustained lookup rate, one engine        | 3.99 per ns or more | 4.0 per ns          | bench test=workload (signoff bench) |
 | Latency, request to result               | 14 cycles, fixed   | checked on every result | bench, every run |
-| Setup and hold, flat, SS and FF          | met                | flat: -129.9 ps setup at SS (error collector; -5.4 ns in all), +216.7 ps at FF, hold -4.6 ps at SS on one endpoint and met at FF; slice alone +22.3 ps setup, +9.7 ps hold | T48d with P19, P22 |
-| H-tree tap arrivals                      | within 10 ps       | 3.2 ps at SS and 3.1 ps at FF, flat, extracted | T48d with P19 |
-| Insertion delay                          | 595 ps or less     | 502.0 ps at SS, flat (618.3 ps in T43) | T48d with P19, T43 |
-| Skew across the hierarchy                | 100 ps or less     | 147.9 ps at SS, 82.5 ps at FF, flat, SRAMs included (a slice's level-1 SRAM against the error collector's queue registers) | T48d with P19 |
-| Hold buffers                             | under 8% of cell area | slice 4.42%; engine 3.82% at the final stage of T54, 4.11% signed off in T48d | P22, T54, T48d |
-| SLVT cells                               | 25% or less        | 0% at both levels   | P22, T54 |
-| Static IR drop per rail                  | 3% (0.5% slice, 2.5% top) | slice 0.31%; engine 6.27% VDD, 7.52% VSS on T48d's grid, at the node that the analysis gives each slice's supply; 2.00% VDD and 1.96% VSS with the committed grid and slice straps in pieces, rebuilt on T46's layout (a diagnostic, not a routed run) | P22, T48d, G1 |
+| Setup and hold, flat, SS and FF          | met                | flat: -258.9 ps setup at SS (band, op_table_q to code_q; -17.4 ns in all), +220.9 ps at FF; hold +13.8 ps at SS and +9.8 ps at FF; slice alone +22.3 ps setup, +9.7 ps hold | T54t with P22, P22 |
+| H-tree tap arrivals                      | within 10 ps       | 11.8 ps at SS and 10.0 ps at FF, flat, extracted (the east leaves later) | T54t with P22 |
+| Insertion delay                          | 595 ps or less     | 515.3 ps at SS, flat | T54t with P22 |
+| Skew across the hierarchy                | 100 ps or less     | 158.1 ps at SS, 76.8 ps at FF, flat, SRAMs included (a slice's level-2 SRAM against the register decoder's injection registers) | T54t with P22 |
+| Hold buffers                             | under 8% of cell area | slice 4.42%, engine 3.82% | P22, T54t |
+| SLVT cells                               | 25% or less        | 0% at both levels   | P22, T54t |
+| Static IR drop per rail                  | 3% (0.5% slice, 2.5% top) | slice 0.31%; engine 2.00% VDD, 1.96% VSS | P22, T54t |
 | Slice utilization                        | 52%                | 51.0% (routed)      | P22 |
-| Band utilization                         | 55%                | 58.4% routed with the ECO stage's hold buffers, above the floorplan check's 3 points (57.6% before it) | T48d, T46 |
+| Band utilization                         | 55%                | 58.2% routed with the ECO stage's hold buffers, above the floorplan check's 3 points | T54t |
 
 ## Using the repository
 
@@ -103,7 +104,8 @@ Other targets:
 | `make bench`                              | sign-off design and bench checks of both levels |
 | `make stitch LEVEL=nhe_slice`             | scan chains stitched by location |
 | `make scan-flush LEVEL=nhe_slice`         | own scan shift simulation through every chain, and a functional-mode run showing that no register takes a scan input while `scan_en` is low, each with its self-test |
-| `make cts grt route eco vt final gds views LEVEL=nhe_slice` | clock tree, routing, repair on the routed database, LVT swaps on the last setup misses, fill, GDS and per-corner views of one level |
+| `make cts grt route eco vt final gds views LEVEL=nhe_slice` | clock tree, routing, repair on the routed database, LVT swaps on the last setup misses, fill, GDS and per-corner views of the slice |
+| `make cts grt route eco reset final gds views LEVEL=nhe_top` | the same for the engine, whose reset stage sizes the drivers of the slice reset pins against the slices' views |
 | `make signoff`                            | every level rebuilt to GDS, `signoff run --record` at each, and the own checks |
 | `make handoff`                            | hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode) |
 | `make flat-estimate`                      | flat timing of both placed levels, marked as an estimate |

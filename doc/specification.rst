@@ -1095,8 +1095,8 @@ and its H-tree taps arrive within 11.8 ps at SS against 10 ps. The
 engine is also open on its slew pins, its router markers and shorts, and
 432 DRC markers, and the slice on its port-register skew (53.3 ps), the
 slew at one clock pin, 114 router markers with 5 LVS short groups at
-them, and 2 DRC markers. Sign-off's LVS of the engine ran out of memory
-and has not completed (runs T35 and T36b). Figures that rest on the
+them, and 2 DRC markers. Sign-off's LVS of the engine finds 45 shorts
+at the router's shorts. Figures that rest on the
 SRAMs' typical-only models and abstracts, power included, are estimates.
 The runs are recorded in ``runs/``, and every open item stands in
 ``signoff/pending``.

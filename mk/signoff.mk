@@ -42,13 +42,9 @@ handoff:
 run_step = { ( $(2) ) > $(OWN_OUT)/$(1).log 2>&1 && echo "PASS $(1)"; } || \
            { echo "FAIL $(1) (log $(OWN_OUT)/$(1).log)"; tail -15 $(OWN_OUT)/$(1).log; echo $(1) >> $(OWN_OUT)/failed; }
 
-# The engine's lvs check does not fit in this machine's 47 GB (pending row
-# nhe_top:lvs), and the kernel stopped whole runs that held it, so the
-# engine's run lists every other check. Clear SIGNOFF_ONLY_nhe_top to run
-# it where memory allows.
-SIGNOFF_ONLY_nhe_top ?= lock design bench coverage mutants gatesim size equiv rtl structure crossings frozen \
-                        placement macros grid routing antenna power ir drc corners parasitics slack clocks \
-                        electrical sdc constrained exceptions rebuilt levels goals faults record
+# A level's run may be limited to some checks, as a space-separated list.
+# Every check runs at both levels.
+SIGNOFF_ONLY_nhe_top ?=
 
 comma := ,
 space := $(subst x, ,x)

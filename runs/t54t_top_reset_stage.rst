@@ -132,6 +132,15 @@ open on macros, routing, drc, slack, electrical and levels.
    Static drop, VDD and VSS        -                   2.00% and 1.96%     2.00% and 1.96%
    ==============================  ==================  ==================  ==================
 
+Sign-off's lvs check, left out of the run above as it had run out of
+this machine's memory on earlier runs, was then run alone on T54t. It
+ended in 769 s at about 8 GB and finds 45 shorts, at the router's
+shorts, with its other 6 items passed::
+
+   OPEN  lvs          6 of 7 items passed, 769 s
+           fail shorts: 45 shorts: VDD to u_master_tables.g_l1[1].rdata[84], VSS to net6151 to
+                u_master_tables.g_l1[1].rdata[9], _00427_ to _02739_, _11353_ to net11579, ...
+
 T54's sign-off was stopped after its first checks, so its other figures
 are missing. The own checks read 1,470 hold buffers (3.82% of the cell
 area), no SLVT cell, and a band utilization of 58.2% (the floorplan check

@@ -45,9 +45,9 @@ global route only: -170.2 ps after repair against T54's -225.0 ps. The
 recorded runs were built at commit 93d7cd1, before them, and a rebuild
 from this commit lays the engine out anew.
 
-Sign-off's LVS of the engine does not fit this machine: with 40 GB of
-swap behind it, it reached 70.6 GB and was stopped, and under 40 and
-44 GB limits it stopped on its own memory error (runs T35 and T36b). Its
+Sign-off's LVS of the engine, which ran out of this machine's memory on
+earlier runs, ran to its end on T54t in 13 minutes and finds 45 shorts, at
+the router's shorts. Sign-off's
 macro check reads the band SRAMs in the slices' notches as overlaps,
 because the kit has no overlap layer to describe a notched partition;
 `scripts/check_floorplan.py` checks the macros against each slice's solid

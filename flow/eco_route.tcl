@@ -2,9 +2,23 @@
 # eco_route.tcl : extraction and routing of the nets an ECO changed
 # ===========================================================================
 
+# A net that shares its name with a cell (the band's delay chains, the
+# slices' input buffers) lost its inner nodes when the extracted file was
+# read back (STA-1652 on T54's 391 such nets), so it takes the name that
+# fill gives it, in the extracting session and in the reading one alike.
+proc rename_apart_from_cells {} {
+    set block [ord::get_db_block]
+    foreach net [$block getNets] {
+        if {[$block findInst [$net getName]] ne "NULL"} {
+            $net rename [$net getName]_net
+        }
+    }
+}
+
 # The tech LEF gives the cuts no resistance, so the extraction takes the
 # vias' figures of the wire estimates.
 proc extract_wires {spef} {
+    rename_apart_from_cells
     foreach {via ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2} {
         [[ord::get_db_tech] findLayer $via] setResistance $ohms
     }
@@ -21,6 +35,7 @@ proc extract_wires {spef} {
 proc read_extracted_copy {script spef} {
     exec env ECO_EXTRACT_ONLY=$spef openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) \
         $script >@ stdout 2>@ stderr
+    rename_apart_from_cells
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }

@@ -5,7 +5,7 @@
 source flow/load.tcl
 source flow/corners.tcl
 set started [clock seconds]
-load_design_corners 6_3_eco.odb
+load_design_corners $::env(VT_SOURCE)
 set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

@@ -1,13 +1,15 @@
 # ===========================================================================
-# eco_vt_apply.tcl : LVT swaps written into the routed database
+# eco_vt_apply.tcl : threshold swaps written into the routed database
 # ===========================================================================
 
 source flow/load.tcl
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-    read_lef $lef
+set source [expr {[info exists ::env(VT_SOURCE)] ? $::env(VT_SOURCE) : "6_3_eco.odb"}]
+read_db $::env(BUILD_DIR)/$source
+foreach lef $::env(CELL_LEFS) {
+    if {[[ord::get_db] findLib [file rootname [file tail $lef]]] eq "NULL"} {
+        read_lef -library $lef
+    }
 }
-read_db $::env(BUILD_DIR)/6_3_eco.odb
 set block [ord::get_db_block]
 
 set file [open $::env(BUILD_DIR)/6_4_vt.swaps]
@@ -28,4 +30,4 @@ foreach line [split [string trim [read $file]] "\n"] {
 close $file
 
 write_db $::env(BUILD_DIR)/6_4_vt.odb
-utl::info FLW 83 "eco: $count cells swapped to LVT in 6_4_vt.odb"
+utl::info FLW 83 "eco: $count cells swapped in 6_4_vt.odb from $source"

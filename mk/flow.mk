@@ -245,12 +245,16 @@ $(BUILD_DIR)/6_4_reset.odb: $(BUILD_DIR)/hash/reset
 
 reset: $(BUILD_DIR)/6_4_reset.odb
 
-# LVT swaps on the paths that still miss setup
-$(BUILD_DIR)/hash/vt: $(BUILD_DIR)/6_3_eco.odb flow/eco_vt.tcl flow/eco_vt_apply.tcl $(ROUTE_INPUTS) FORCE
-	$(call update_hash,VT_SETUP_MARGIN_PS VT_HOLD_MARGIN_PS)
+# Threshold swaps on the paths that still miss setup
+VT_SCRIPT ?= flow/eco_vt.tcl
+VT_SOURCE ?= 6_3_eco.odb
+export VT_SOURCE
+
+$(BUILD_DIR)/hash/vt: $(BUILD_DIR)/$(VT_SOURCE) $(VT_SCRIPT) flow/eco_vt_apply.tcl $(VT_INPUTS) $(ROUTE_INPUTS) FORCE
+	$(call update_hash,VT_SETUP_MARGIN_PS VT_HOLD_MARGIN_PS VT_FLAVOURS VT_FASTEST_PCT)
 
 $(BUILD_DIR)/6_4_vt.odb: $(BUILD_DIR)/hash/vt
-	$(call run_logged,$(OPENROAD_TCL) flow/eco_vt.tcl,6_4_vt)
+	$(call run_logged,$(OPENROAD_TCL) $(VT_SCRIPT),6_4_vt)
 	$(call run_logged,$(OPENROAD_TCL) flow/eco_vt_apply.tcl,6_4_vt_apply)
 	@cat $(BUILD_DIR)/reports/6_4_vt_summary.rpt
 
@@ -272,8 +276,7 @@ $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v &: $(BU
 
 final: $(BUILD_DIR)/6_final.odb
 
-GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
-             $(EXTRA_GDS)
+GDS_FILES := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) $(EXTRA_GDS)
 export GDS_FILES
 export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 PYTHON_EXE ?= python3

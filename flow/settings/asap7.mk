@@ -12,7 +12,8 @@ KIT_COPY_DIR := build/kit
 
 export TECH_LEF   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS  := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-                     $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+                     $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                     $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                      $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                      $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
@@ -23,7 +24,7 @@ export SITE       := asap7sc7p5t
 # ---------------------------------------------------------------------------
 
 # RVT comes first: flops, ties, taps and clock buffers are taken from it.
-VT_TAGS      := RVT LVT
+VT_TAGS      := RVT LVT SLVT
 LIB_GROUPS   := AO INVBUF OA SIMPLE SEQ
 LIB_VERSIONS := AO=211120 INVBUF=220122 OA=211120 SIMPLE=211120 SEQ=220123
 
@@ -45,7 +46,8 @@ export MACRO_LIBS := $(KIT_LIB_DIR)/fakeram_256x128.lib \
 # ---------------------------------------------------------------------------
 
 # DFFHQx4 has no scan twin, so it is barred with the scan and gate cells.
-export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# SLVT cells enter only by the engine's threshold stage.
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
 export TIE_HI_CELL    := TIEHIx1_ASAP7_75t_R H
 export TIE_LO_CELL    := TIELOx1_ASAP7_75t_R L
 export TAP_CELL       := TAPCELL_ASAP7_75t_R

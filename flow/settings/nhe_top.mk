@@ -176,7 +176,7 @@ export GRT_REPAIR_HOLD    := 0
 # Routing and fill
 # ---------------------------------------------------------------------------
 
-export FILL_CELLS         := $(foreach flavour,R L,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour) \
+export FILL_CELLS         := $(foreach flavour,R L SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour) \
                              $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(flavour)))
 # The global route still leaves 5,291 overflow (run T14), most of it over
 # the east master pair and beside the keep-out. Two rounds left T12's
@@ -193,8 +193,24 @@ export ECO_ROUTE_ITERATIONS := 6
 # peaked at 16.9 GB on three threads (run T48d), so it keeps to three.
 ECO_THREADS := 3
 
+# ---------------------------------------------------------------------------
+# Threshold swaps on the routed database
+# ---------------------------------------------------------------------------
+
 # The slices gate req_ready with their rst_n, a path that the engine's
 # stages do not see, since they read no slice timing view. The reset stage
 # sizes the band's drivers of those pins against the slices' views, and
-# fill starts from its database.
-export FINAL_SOURCE := 6_4_reset.odb
+# this stage starts from its database, with the same views.
+# The H-tree's leaves and nodes first take the flavours that bring the tap
+# arrivals closest at SS and FF. Then cells on paths within the setup
+# margin take the next faster flavour, up to SLVT on at most a tenth of
+# the cells, except where their paths have less than the hold margin.
+# Fill starts from the swapped database.
+VT_SCRIPT                 := flow/eco_vt_top.tcl
+VT_SOURCE                 := 6_4_reset.odb
+VT_INPUTS                  = $(RESET_LIBS)
+export VT_FLAVOURS        := R L SL
+export VT_FASTEST_PCT     := 10
+export VT_SETUP_MARGIN_PS := 15
+export VT_HOLD_MARGIN_PS  := 20
+export FINAL_SOURCE       := 6_4_vt.odb

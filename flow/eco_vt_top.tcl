@@ -1,0 +1,342 @@
+# ===========================================================================
+# eco_vt_top.tcl : tap balance and setup by threshold swaps
+# ===========================================================================
+
+source flow/load.tcl
+set started [clock seconds]
+
+# Flavours of one cell share its footprint and pins, so a swap moves no
+# wire. The database is read first, and a flavour's library that it lacks
+# is added to it, because masters read before read_db are not the
+# database's own and swapping to one crashed the timer.
+read_db $::env(BUILD_DIR)/$::env(VT_SOURCE)
+foreach lef $::env(CELL_LEFS) {
+    set name [file rootname [file tail $lef]]
+    if {[[ord::get_db] findLib $name] eq "NULL"} {
+        read_lef -library $lef
+    }
+}
+
+set block [ord::get_db_block]
+define_corners slow fast
+foreach {corner libs view} [list slow $::env(SS_LIBS) SS fast $::env(FF_LIBS) FF] {
+    foreach lib [concat $libs $::env(MACRO_LIBS) $::env(SLICE_BUILD)/$::env(SLICE_MASTER)_$view.lib] {
+        read_liberty -corner $corner $lib
+    }
+}
+
+source flow/eco_route.tcl
+
+set ::SIGNOFF_MODE func
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+set report_dir $::env(BUILD_DIR)/reports
+file mkdir $report_dir
+set summary [open $report_dir/6_4_vt_summary.rpt w]
+
+read_extracted_copy [info script] $::env(BUILD_DIR)/6_4_vt.spef
+
+proc worst {side} {
+    set ends [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
+    return [get_property [lindex $ends 0] slack]
+}
+
+set setup_source [worst max]
+set hold_source [worst min]
+
+proc flavour_of {master} {
+    if {![regexp {_ASAP7_75t_([A-Z]+)$} $master -> flavour]} {
+        return ""
+    }
+    return $flavour
+}
+
+proc swap {inst flavour} {
+    set name [[$inst getMaster] getName]
+    regsub {_ASAP7_75t_[A-Z]+$} $name "_ASAP7_75t_$flavour" twin_name
+    set twin [[ord::get_db] findMaster $twin_name]
+    if {$twin eq "NULL"} {
+        return 0
+    }
+    $inst swapMaster $twin
+    return 1
+}
+
+# ---------------------------------------------------------------------------
+# Tap arrivals
+# ---------------------------------------------------------------------------
+
+# The taps are the slices' clock pins. Each is driven by a leaf, whose
+# input is driven by a level-1 node.
+set slice_master [[ord::get_db] findMaster $::env(SLICE_MASTER)]
+set taps {}
+set tree {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $slice_master} {
+        continue
+    }
+    set pin [$inst findITerm $::env(CLOCK_PORT)]
+    lappend taps "[$inst getName]/$::env(CLOCK_PORT)"
+    set leaf [[[$pin getNet] getFirstOutput] getInst]
+    set node [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
+    foreach cell [list $leaf $node] {
+        if {[lsearch -exact $tree $cell] < 0} {
+            lappend tree $cell
+        }
+    }
+}
+set tap_file $report_dir/6_4_vt_taps.tmp
+
+proc tap_arrivals {corner} {
+    set arrivals {}
+    foreach tap $::taps {
+        set pin [get_pins $tap]
+        report_checks -through $pin -to $pin -unconstrained -path_delay max -scenes $corner \
+            -digits 2 -format end > $::tap_file
+        set file [open $::tap_file]
+        set text [read $file]
+        close $file
+        if {![regexp {\)\s+\S+\s+(-?[0-9.]+)\s+\S+\s+\(} $text -> arrival]} {
+            utl::error FLW 90 "vt: no clock arrival at $tap at the $corner corner"
+        }
+        lappend arrivals $arrival
+    }
+    return $arrivals
+}
+
+proc tap_spread {} {
+    set spread 0.0
+    foreach corner {slow fast} {
+        set arrivals [tap_arrivals $corner]
+        set spread [expr {max($spread, [tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals])}]
+    }
+    return $spread
+}
+
+# The routed trunk of run T54t reached the east node through 230 ohm more
+# than the west, and the east taps were 11.8 ps late at SS. One tree cell
+# at a time takes the flavour that narrows the spread most at the worse
+# corner, since a flavour step moves SS two to three times as far as FF.
+set flavours $::env(VT_FLAVOURS)
+set tap_before {}
+foreach corner {slow fast} {
+    lappend tap_before $corner [tap_arrivals $corner]
+}
+set spread [tap_spread]
+set tree_swaps {}
+for {set step 0} {$step < 2 * [llength $tree]} {incr step} {
+    set best ""
+    set best_spread $spread
+    foreach inst $tree {
+        set current [flavour_of [[$inst getMaster] getName]]
+        foreach flavour $flavours {
+            if {$flavour eq $current || ![swap $inst $flavour]} {
+                continue
+            }
+            set trial [tap_spread]
+            swap $inst $current
+            if {$trial < $best_spread - 0.2} {
+                set best [list $inst $flavour]
+                set best_spread $trial
+            }
+        }
+    }
+    if {$best eq ""} {
+        break
+    }
+    lassign $best inst flavour
+    swap $inst $flavour
+    set spread $best_spread
+    dict set tree_swaps [$inst getName] [[$inst getMaster] getName]
+}
+foreach {corner arrivals} $tap_before {
+    puts $summary [format "taps before   %-4s %s ps" $corner $arrivals]
+}
+foreach corner {slow fast} {
+    puts $summary [format "taps after    %-4s %s ps" $corner [tap_arrivals $corner]]
+}
+dict for {name master} $tree_swaps {
+    puts $summary "tree swap     $name $master"
+}
+file delete $tap_file
+
+# ---------------------------------------------------------------------------
+# Setup swaps
+# ---------------------------------------------------------------------------
+
+set setup_before [worst max]
+set hold_before [worst min]
+
+# A cell on a path within the setup margin takes the next faster flavour,
+# unless its paths have less than the hold margin, because the faster twin
+# takes hold time too. The fastest flavour is held to a share of the cells
+# well inside the specification's limit.
+set setup_margin $::env(VT_SETUP_MARGIN_PS)
+set hold_margin $::env(VT_HOLD_MARGIN_PS)
+set fastest [lindex $flavours end]
+set cell_count 0
+set fastest_count 0
+foreach inst [$block getInsts] {
+    set flavour [flavour_of [[$inst getMaster] getName]]
+    if {$flavour in $flavours} {
+        incr cell_count
+        if {$flavour eq $fastest} {
+            incr fastest_count
+        }
+    }
+}
+set fastest_limit [expr {int($cell_count * $::env(VT_FASTEST_PCT) / 100.0)}]
+
+set swapped {}
+for {set round 0} {$round < 10} {incr round} {
+    set ends [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 \
+                  -slack_max $setup_margin]
+    set candidates {}
+    foreach end $ends {
+        foreach pin [[$end path] pins] {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || [lsearch -exact $tree [$iterm getInst]] >= 0} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            set name [$inst getName]
+            if {[lsearch -exact $candidates $name] < 0} {
+                lappend candidates $name
+            }
+        }
+    }
+    set changed 0
+    foreach name $candidates {
+        set inst [$block findInst $name]
+        set index [lsearch -exact $flavours [flavour_of [[$inst getMaster] getName]]]
+        if {$index < 0 || $index == [llength $flavours] - 1} {
+            continue
+        }
+        set next [lindex $flavours [expr {$index + 1}]]
+        if {$next eq $fastest && $fastest_count >= $fastest_limit} {
+            continue
+        }
+        set output [get_pins -quiet -of_objects [get_cells $name] -filter "direction==output"]
+        if {[llength $output] != 1 || [get_property $output slack_min] < $hold_margin} {
+            continue
+        }
+        if {![swap $inst $next]} {
+            continue
+        }
+        dict set swapped $name [[$inst getMaster] getName]
+        if {$next eq $fastest} {
+            incr fastest_count
+        }
+        incr changed
+    }
+    utl::info FLW 91 [format "vt: round %d, %d paths within %.0f ps, %d cells swapped, setup %.1f ps, hold %.1f ps" \
+        $round [llength $ends] $setup_margin $changed [worst max] [worst min]]
+    if {$changed == 0} {
+        break
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Slew swaps
+# ---------------------------------------------------------------------------
+
+# Pins over their slew limit at SS, from the timer's report
+set slew_file $report_dir/6_4_vt_slew.rpt
+
+proc slew_pins {} {
+    report_check_types -max_slew -violators -scenes slow > $::slew_file
+    set file [open $::slew_file]
+    set pins {}
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    close $file
+    return $pins
+}
+
+# The driver of each such pin takes the next faster flavour, on the same
+# terms as above, since the routed wires cannot be buffered without a new
+# route.
+set slew_before [llength [slew_pins]]
+set slew_swapped 0
+for {set round 0} {$round < 3} {incr round} {
+    set drivers {}
+    foreach pin [slew_pins] {
+        set cut [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL" && [lsearch -exact $drivers [[$driver getInst] getName]] < 0} {
+            lappend drivers [[$driver getInst] getName]
+        }
+    }
+    set changed 0
+    foreach name $drivers {
+        set inst [$block findInst $name]
+        if {[lsearch -exact $tree $inst] >= 0} {
+            continue
+        }
+        set index [lsearch -exact $flavours [flavour_of [[$inst getMaster] getName]]]
+        if {$index < 0 || $index == [llength $flavours] - 1} {
+            continue
+        }
+        set next [lindex $flavours [expr {$index + 1}]]
+        if {$next eq $fastest && $fastest_count >= $fastest_limit} {
+            continue
+        }
+        set output [get_pins -quiet -of_objects [get_cells $name] -filter "direction==output"]
+        if {[llength $output] != 1 || [get_property $output slack_min] < $hold_margin} {
+            continue
+        }
+        if {![swap $inst $next]} {
+            continue
+        }
+        dict set swapped $name [[$inst getMaster] getName]
+        if {$next eq $fastest} {
+            incr fastest_count
+        }
+        incr changed
+    }
+    incr slew_swapped $changed
+    utl::info FLW 93 "vt: slew round $round, [llength $drivers] drivers, $changed cells swapped"
+    if {$changed == 0} {
+        break
+    }
+}
+set slew_after [llength [slew_pins]]
+
+# ---------------------------------------------------------------------------
+# Swaps and summary
+# ---------------------------------------------------------------------------
+
+# The swaps go into the database read afresh, as the extraction rewrote
+# the wires of this one.
+set swaps [open $::env(BUILD_DIR)/6_4_vt.swaps w]
+dict for {name master} [dict merge $tree_swaps $swapped] {
+    puts $swaps [list $name $master]
+}
+close $swaps
+
+puts $summary [format "setup source  %.1f ps" $setup_source]
+puts $summary [format "hold source   %.1f ps" $hold_source]
+puts $summary [format "setup before  %.1f ps" $setup_before]
+puts $summary [format "hold before   %.1f ps" $hold_before]
+puts $summary "cells swapped [dict size $swapped], $fastest_count of $cell_count cells $fastest (limit $fastest_limit)"
+puts $summary [format "setup after   %.1f ps" [worst max]]
+puts $summary [format "hold after    %.1f ps" [worst min]]
+puts $summary "slew pins     $slew_before before, $slew_after after, $slew_swapped drivers swapped"
+puts $summary "vt            [expr {[clock seconds] - $started}] s"
+close $summary
+utl::info FLW 92 "vt: [expr {[clock seconds] - $started}] s"

@@ -1,5 +1,5 @@
 # ===========================================================================
-# eco_vt_top.tcl : tap balance and setup by threshold swaps
+# eco_vt_top.tcl : engine taps, skew, setup and slew by flavour swaps
 # ===========================================================================
 
 source flow/load.tcl
@@ -162,16 +162,11 @@ dict for {name master} $tree_swaps {
 file delete $tap_file
 
 # ---------------------------------------------------------------------------
-# Setup swaps
+# Flavour budget
 # ---------------------------------------------------------------------------
 
-set setup_before [worst max]
-set hold_before [worst min]
-
-# A cell on a path within the setup margin takes the next faster flavour,
-# unless its paths have less than the hold margin, because the faster twin
-# takes hold time too. The fastest flavour is held to a share of the cells
-# well inside the specification's limit.
+# The fastest flavour is held to a share of the cells well inside the
+# specification's limit.
 set setup_margin $::env(VT_SETUP_MARGIN_PS)
 set hold_margin $::env(VT_HOLD_MARGIN_PS)
 set fastest [lindex $flavours end]
@@ -187,6 +182,99 @@ foreach inst [$block getInsts] {
     }
 }
 set fastest_limit [expr {int($cell_count * $::env(VT_FASTEST_PCT) / 100.0)}]
+
+# ---------------------------------------------------------------------------
+# Clock sinks
+# ---------------------------------------------------------------------------
+
+set sinks {}
+foreach pin [all_registers -clock [get_clocks $::env(CLOCK_PORT)] -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [[$iterm getInst] getMaster] ne $slice_master
+        && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend sinks $pin
+    }
+}
+
+proc late_arrival {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+    if {$path eq "NULL" || ![string is double -strict [$path arrival]]} {
+        return -1e9
+    }
+    return [expr {[$path arrival] * 1e12}]
+}
+
+proc latest_sink {} {
+    set latest {}
+    set arrival -1e9
+    foreach pin $::sinks {
+        set value [late_arrival $pin]
+        if {$value > $arrival} {
+            set arrival $value
+            set latest $pin
+        }
+    }
+    return [list $latest $arrival]
+}
+
+# ---------------------------------------------------------------------------
+# Band delay chains
+# ---------------------------------------------------------------------------
+
+# The band's clock delay cells all take the fastest flavour at once, so
+# every band branch comes earlier by about the same amount and the branches
+# stay matched. The group goes back unless hold keeps its worst figure and
+# the latest sink comes earlier.
+set chain_hold_floor [expr {min([worst min], $hold_margin)}]
+set chain_setup_floor [worst max]
+lassign [latest_sink] latest chain_latest_before
+set chain {}
+foreach inst [$block getInsts] {
+    if {[string match band_delay* [$inst getName]]} {
+        set current [flavour_of [[$inst getMaster] getName]]
+        if {$current in $flavours && $current ne $fastest} {
+            lappend chain [list $inst $current]
+        }
+    }
+}
+if {$fastest_count + [llength $chain] > $fastest_limit} {
+    set chain {}
+}
+foreach entry $chain {
+    swap [lindex $entry 0] $fastest
+}
+set chain_hold [worst min]
+set chain_setup [worst max]
+lassign [latest_sink] latest chain_latest_after
+if {[llength $chain] && ($chain_hold < $chain_hold_floor || $chain_setup < $chain_setup_floor
+                         || $chain_latest_after >= $chain_latest_before)} {
+    foreach entry $chain {
+        swap {*}$entry
+    }
+    utl::info FLW 96 [format "vt: band delay cells kept, hold %.1f ps, setup %.1f ps, latest sink %.1f ps" \
+        $chain_hold $chain_setup $chain_latest_after]
+    set chain {}
+}
+set chain_swaps {}
+foreach entry $chain {
+    set inst [lindex $entry 0]
+    dict set chain_swaps [$inst getName] [[$inst getMaster] getName]
+    incr fastest_count
+}
+puts $summary [format "band delays   %d cells %s, latest sink %.1f ps before, %.1f ps after" \
+    [dict size $chain_swaps] $fastest $chain_latest_before $chain_latest_after]
+
+# ---------------------------------------------------------------------------
+# Setup swaps
+# ---------------------------------------------------------------------------
+
+set setup_before [worst max]
+set hold_before [worst min]
+
+# A cell on a path within the setup margin takes the next faster flavour,
+# unless its paths have less than the hold margin, because the faster twin
+# takes hold time too.
 
 set swapped {}
 for {set round 0} {$round < 10} {incr round} {
@@ -318,13 +406,114 @@ for {set round 0} {$round < 3} {incr round} {
 set slew_after [llength [slew_pins]]
 
 # ---------------------------------------------------------------------------
+# Latest sinks
+# ---------------------------------------------------------------------------
+
+# The engine's own registers are the hierarchy's latest sinks and the
+# slices' SRAMs its earliest, so the skew across both levels falls only as
+# the latest engine sinks come earlier. The tree buffers above the latest
+# sink, leaf first, take the next faster flavour while hold keeps its worst
+# figure and the sinks' own paths keep the setup margin. Buffers above the
+# tree builder's keep their flavour here, because the band's branches are
+# matched to each other.
+proc tree_buffers {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    set buffers {}
+    while {1} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+            return $buffers
+        }
+        lappend buffers [$driver getInst]
+        set iterm [[$driver getInst] findITerm A]
+    }
+}
+
+proc sink_cells {buffer} {
+    set cells {}
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {[string match clkbuf_* [[$iterm getInst] getName]]} {
+            lappend cells {*}[sink_cells [$iterm getInst]]
+        } else {
+            lappend cells [[$iterm getInst] getName]
+        }
+    }
+    return $cells
+}
+
+proc sinks_setup {cells} {
+    set slack 1e9
+    foreach name $cells {
+        foreach pin [get_pins -of_objects [get_cells $name] -filter "direction==input"] {
+            set value [get_property $pin slack_max]
+            if {[string is double -strict $value]} {
+                set slack [expr {min($slack, $value)}]
+            }
+        }
+    }
+    return $slack
+}
+
+set hold_floor [expr {min([worst min], $hold_margin)}]
+lassign [latest_sink] latest latest_before
+set skew_swaps {}
+set blocked {}
+for {set step 0} {$step < 200} {incr step} {
+    set accepted 0
+    foreach buffer [tree_buffers $latest] {
+        set current [flavour_of [[$buffer getMaster] getName]]
+        set index [lsearch -exact $flavours $current]
+        if {$index < 0 || $index == [llength $flavours] - 1 || [lsearch -exact $blocked $buffer] >= 0} {
+            continue
+        }
+        set next [lindex $flavours [expr {$index + 1}]]
+        if {$next eq $fastest && $fastest_count >= $fastest_limit} {
+            continue
+        }
+        set cells [sink_cells $buffer]
+        set setup_floor [expr {min([sinks_setup $cells], $setup_margin)}]
+        swap $buffer $next
+        set hold [worst min]
+        set setup [sinks_setup $cells]
+        if {$hold < $hold_floor || $setup < $setup_floor} {
+            swap $buffer $current
+            lappend blocked $buffer
+            utl::info FLW 95 [format "vt: %s kept, hold %.1f ps (floor %.1f), setup at its sinks %.1f ps (floor %.1f)" \
+                [$buffer getName] $hold $hold_floor $setup $setup_floor]
+            continue
+        }
+        dict set skew_swaps [$buffer getName] [[$buffer getMaster] getName]
+        if {$next eq $fastest} {
+            incr fastest_count
+        }
+        set accepted 1
+        break
+    }
+    if {!$accepted} {
+        break
+    }
+    lassign [latest_sink] latest arrival
+}
+lassign [latest_sink] latest latest_after
+utl::info FLW 94 [format "vt: latest sink %.1f ps before, %.1f ps after (%s), %d tree buffers swapped" \
+    $latest_before $latest_after [get_full_name $latest] [dict size $skew_swaps]]
+dict for {name master} $skew_swaps {
+    puts $summary "skew swap     $name $master"
+}
+puts $summary [format "latest sink   %.1f ps before, %.1f ps after, %s" $latest_before $latest_after \
+    [get_full_name $latest]]
+
+# ---------------------------------------------------------------------------
 # Swaps and summary
 # ---------------------------------------------------------------------------
 
 # The swaps go into the database read afresh, as the extraction rewrote
 # the wires of this one.
 set swaps [open $::env(BUILD_DIR)/6_4_vt.swaps w]
-dict for {name master} [dict merge $tree_swaps $swapped] {
+dict for {name master} [dict merge $tree_swaps $chain_swaps $skew_swaps $swapped] {
     puts $swaps [list $name $master]
 }
 close $swaps

@@ -507,13 +507,91 @@ puts $summary [format "latest sink   %.1f ps before, %.1f ps after, %s" $latest_
     [get_full_name $latest]]
 
 # ---------------------------------------------------------------------------
+# Capture clocks
+# ---------------------------------------------------------------------------
+
+# An endpoint still short of setup has the tree buffers above its register,
+# leaf first, take the next slower flavour. A swap stands only if the
+# endpoint gains, hold keeps its floor and the paths that the buffer's sinks
+# launch keep the setup margin.
+set sink_of [dict create]
+foreach pin $sinks {
+    dict set sink_of [[[sta::sta_to_db_pin $pin] getInst] getName] $pin
+}
+
+proc sinks_launch {cells} {
+    set slack 1e9
+    foreach name $cells {
+        foreach pin [get_pins -of_objects [get_cells $name] -filter "direction==output"] {
+            set value [get_property $pin slack_max]
+            if {[string is double -strict $value]} {
+                set slack [expr {min($slack, $value)}]
+            }
+        }
+    }
+    return $slack
+}
+
+set capture_swaps {}
+for {set round 0} {$round < 20} {incr round} {
+    set accepted 0
+    set endpoints {}
+    foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 20 -endpoint_path_count 1] {
+        if {[get_property $end slack] < 0} {
+            lappend endpoints [$end pin]
+        }
+    }
+    foreach endpoint $endpoints {
+        set register [[[sta::sta_to_db_pin $endpoint] getInst] getName]
+        if {![dict exists $sink_of $register]} {
+            continue
+        }
+        foreach buffer [tree_buffers [dict get $sink_of $register]] {
+            set current [flavour_of [[$buffer getMaster] getName]]
+            set index [lsearch -exact $flavours $current]
+            if {$index <= 0 || [lsearch -exact $blocked $buffer] >= 0} {
+                continue
+            }
+            set cells [sink_cells $buffer]
+            set launch_floor [expr {min([sinks_launch $cells], $setup_margin)}]
+            set gain_floor [get_property $endpoint slack_max]
+            swap $buffer [lindex $flavours [expr {$index - 1}]]
+            set hold [worst min]
+            set launch [sinks_launch $cells]
+            set gain [get_property $endpoint slack_max]
+            if {$hold < $hold_floor || $launch < $launch_floor || $gain <= $gain_floor} {
+                swap $buffer $current
+                lappend blocked $buffer
+                utl::info FLW 97 [format "vt: %s kept, endpoint %.1f ps, hold %.1f ps, launch %.1f ps" \
+                    [$buffer getName] $gain $hold $launch]
+                continue
+            }
+            dict set capture_swaps [$buffer getName] [[$buffer getMaster] getName]
+            utl::info FLW 98 [format "vt: %s to %s, endpoint %s %.1f ps" [$buffer getName] \
+                [[$buffer getMaster] getName] [get_full_name $endpoint] $gain]
+            set accepted 1
+            break
+        }
+        if {$accepted} {
+            break
+        }
+    }
+    if {!$accepted} {
+        break
+    }
+}
+dict for {name master} $capture_swaps {
+    puts $summary "capture swap  $name $master"
+}
+
+# ---------------------------------------------------------------------------
 # Swaps and summary
 # ---------------------------------------------------------------------------
 
 # The swaps go into the database read afresh, as the extraction rewrote
 # the wires of this one.
 set swaps [open $::env(BUILD_DIR)/6_4_vt.swaps w]
-dict for {name master} [dict merge $tree_swaps $chain_swaps $skew_swaps $swapped] {
+dict for {name master} [dict merge $tree_swaps $chain_swaps $swapped $skew_swaps $capture_swaps] {
     puts $swaps [list $name $master]
 }
 close $swaps

@@ -13,7 +13,7 @@ The engine is handed over as one hard block, ``nhe_top``, with its four
 slices hardened inside it. The chip carries two engines, each with its own
 ports, register port and clock pins, and nothing is shared between them.
 The outline is a rectangle of 553.23 x 192.51 um (specification, section
-10.4 Engine), as routed in run T54t. The engine is not signed off, and the
+10.4 Engine), as routed in run T58. The engine is not signed off, and the
 specification gives the figures of its recorded runs (section 17 Status).
 The ports and the register map are defined in the interface chapter.
 
@@ -175,7 +175,7 @@ section 11.3 Bump pitch). The engine's static IR limit of 3% per rail counts
 from its bumps, and any drop above the bumps belongs to the chip. The SRAM
 power used for the IR analysis rests on the specification's estimates of 8,
 5 and 3 mW per SRAM. Sign-off's power check takes its activity from the
-testbench's workload run and reads 373.6 mW for the engine (run T54t) and
+testbench's workload run and reads 373.7 mW for the engine (run T58) and
 74.8 mW for one slice (run P22), SRAMs included. Both figures rest on the
 SRAM models and are estimates.
 

@@ -462,6 +462,13 @@ branches have the same length, layers, vias and loads. Every leaf has the
 same two loads, its slice's ``clk`` pin and the root buffer of the band
 local tree above that slice. A tap is the ``clk`` pin of a slice.
 
+The routed branches are not exact mirror images, because the router's
+vias and layer changes at the root's pins differ between the two sides.
+The engine's threshold stage therefore gives single tree buffers the R, L
+or SL flavour, one at a time, wherever that narrows the tap spread at the
+worse of SS and FF. All flavours of a cell share its outline and pins, so
+no wire changes.
+
 9.3 Local trees and the SRAM branch
 -----------------------------------
 
@@ -469,7 +476,10 @@ Each slice builds its own tree from its ``clk`` pin. The band's local tree
 above each slice is built to a latency target equal to that slice's mean
 insertion from its ``clk`` pin to its registers, so that band and slice
 registers are clocked together. That is the hold plan for the broadcast bus
-and the error report at the slice ports.
+and the error report at the slice ports. The engine's threshold stage then
+gives the band's clock delay cells the SLVT flavour as one group, which
+brings every band branch about 25 ps earlier at SS and lowers the skew
+across the hierarchy, because the band's registers are its latest sinks.
 
 The 3,920 data, address and control inputs of the engine's SRAMs need their
 hold time at every corner. Repaired one by one, at about five buffers a pin,
@@ -1045,11 +1055,13 @@ which shows that no register takes a scan input in the functional mode
 15 Cell limits
 ==============
 
-Synthesis maps to RVT cells, and timing repair may use LVT cells. The flow
-offers no SLVT cells, and the project's own check still holds every level to
-the specification's limit of at most 25% SLVT cells. Hold buffers must stay
-under 8% of the standard-cell area at each level, which the project's own
-script counts on the routed design.
+Synthesis maps to RVT cells, and timing repair may use LVT cells. SLVT
+cells enter only in the engine's threshold stage, which swaps routed cells
+between flavours of one outline and holds SLVT to 10% of the engine's
+cells. The project's own check holds every level to the specification's
+limit of at most 25% SLVT cells. Hold buffers must stay under 8% of the
+standard-cell area at each level, which the project's own script counts on
+the routed design.
 
 16 Sizing parameter
 ===================
@@ -1069,34 +1081,33 @@ selects among 16 words. ``CONFIG`` reports the value to software.
 Both levels are routed to GDS, and neither is signed off. The recorded
 runs are built from synthesis on the current RTL. The slice's is P22,
 repaired on its routed database by the ECO stage and LVT swaps. The
-engine's is T54t, which takes T54's routed database through the engine's
-ECO stage and its reset stage, and is signed off with P22's views. The
+engine's is T58, which takes T54's routed database through the engine's
+ECO, reset and threshold stages, and is signed off with P22's views. The
 sign-off figures are listed below.
 
 .. table:: Recorded runs at sign-off
 
    ============================  ==================  ========================
-   Figure                        Slice, run P22      Engine, run T54t
+   Figure                        Slice, run P22      Engine, run T58
    ============================  ==================  ========================
    Routed outline                132.03 x 170.91 um  553.23 x 192.51 um
-   Setup, SS                     +22.3 ps            -258.9 ps, 396 endpoints
+   Setup, SS                     +22.3 ps            0.0 ps
    Setup, TT and FF              met                 met
-   Hold, FF                      +9.7 ps             +10.3 ps
-   Pins over the slew limit, SS  148                 620
+   Hold, FF                      +9.7 ps             +9.6 ps
+   Pins over the slew limit, SS  148                 245
    Static IR drop                0.31%               2.00% and 1.96%
-   Power, bench workload         74.8 mW             373.6 mW
+   Power, bench workload         74.8 mW             373.7 mW
    ============================  ==================  ========================
 
-Flat with P22's netlist and parasitics, T54t misses setup by 258.9 ps at
-SS in the band (the sequencer's operation register to the master
-encoder), and meets hold (+13.8 ps at SS, +9.8 ps at FF). Its insertion
-delay is 515.3 ps, its skew 158.1 ps against the specification's 100 ps,
-and its H-tree taps arrive within 11.8 ps at SS against 10 ps. The
-engine is also open on its slew pins, its router markers and shorts, and
-432 DRC markers, and the slice on its port-register skew (53.3 ps), the
-slew at one clock pin, 114 router markers with 5 LVS short groups at
-them, and 2 DRC markers. Sign-off's LVS of the engine finds 45 shorts
-at the router's shorts. Figures that rest on the
-SRAMs' typical-only models and abstracts, power included, are estimates.
+Flat with P22's netlist and parasitics, T58 meets setup (+3.7 ps at SS)
+and hold (+13.4 ps at SS, +9.6 ps at FF), its insertion delay is 488.5 ps
+and its H-tree taps arrive within 7.9 ps at SS and 2.5 ps at FF. Its skew
+is 125.7 ps against the specification's 100 ps, from the slices' SRAM
+clock pins to the band's registers. The engine is also open on its slew
+pins, its 218 router markers with 45 LVS shorts at them, and 432 DRC
+markers, and the slice on its port-register skew (53.3 ps), the slew at
+one clock pin, 114 router markers with 5 LVS short groups at them, and 2
+DRC markers. Figures that rest on the SRAMs' typical-only models and
+abstracts, power included, are estimates.
 The runs are recorded in ``runs/``, and every open item stands in
 ``signoff/pending``.

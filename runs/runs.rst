@@ -154,6 +154,16 @@ typical-only, are estimates.
    T55b  top, global route        bf3b238+  -148.6    -2,327     -108.6     488       -       -
    T55c  top, global route        bf3b238+  -241.2    -19,350    -23.0      419       -       -
    T55d  top, global route        bf3b238   -170.2    -9,380     -36.6      313       -       -
+   T54v  top, threshold stage on  0ac4240   -20.3     -24.4      +8.5       340       218     3,772.4
+         T54t and sign-off
+   T56   top, from synthesis      28b4421+  -234.7    -          +14.8      313       222     1,350 cells
+         through the ECO stage
+   T57   top, threshold stage on  aa4e424   -2.7      -2.7       +9.6       340       218     3,772.4
+         T54t and sign-off
+   T58   top, threshold stage on  dfdf1fe   0.0       0          +9.6       340       218     3,772.4
+         T54t and sign-off
+   P22R  slice, markers routed    0ac4240+  -         -          -          -         154     -
+         again (stopped)
    ====  =======================  ========  ========  =========  =========  ========  ======  =================
 
 The records are :doc:`p1_slice_place`, :doc:`p2_slice_congestion`,
@@ -312,3 +322,14 @@ T55 to T55d try the band's clock chains and placement from T54's scan
 database and give the global route's slack after repair (hold before its
 repair) and overflow; T55 to T55c are steps toward the committed flow
 (marked +), and their record is :doc:`t55_top_band_grt`.
+T54v, T57 and T58 take T54t's reset database through the engine's
+threshold stage and give sign-off's slack (hold at FF), T54's global route
+overflow, sign-off's router markers and the standard-cell area. T57 ran
+the stage of commit aa4e424 before its comments were changed. T58 is the
+engine's recorded run. T56 lays the engine out from synthesis with the
+band flow of T55d and gives its ECO stage's slack on the routed and
+extracted wires (hold at FF), its global route's overflow after repair,
+the ECO route's markers and the cells that the ECO stage added. Their
+record is :doc:`t58_top_vt_stage`. P22R routes again the nets at P22's
+markers and gives the markers after 12 of its 24 rounds, when it was
+stopped; its record is :doc:`p22r_slice_route_repair`.

@@ -18,11 +18,11 @@ nhe_top,core_area_um2,105755
 nhe_top,die_area_um2,106502
 nhe_top,excepted_endpoints,476
 nhe_top,exceptions,10
-nhe_top,hold_slack_ns,0.010341
+nhe_top,hold_slack_ns,0.009635
 nhe_top,max_delays_ns,1
 nhe_top,period_ns,1
-nhe_top,power_mw,373.636
-nhe_top,setup_slack_ns,-0.258867
+nhe_top,power_mw,373.721
+nhe_top,setup_slack_ns,0
 nhe_top,synth_cells,18948
 nhe_top,timed_endpoints,21692
 nhe_top,wire_length_um,648808

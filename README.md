@@ -10,50 +10,54 @@ copy of the tables; the top holds the register port, the update
 sequencer, the liveness master, the master copies and the broadcast bus.
 The target is ASAP7 at 1.0 GHz, about 110,000 placed cells and 40 SRAMs.
 
-![Routed engine, run T54t](runs/images/top_route_t54t.png)
+![Routed engine, run T58](runs/images/top_route_t58.png)
 
 The design is **not signed off**. Commit 467ee84 mended two RTL faults
 (the master readback of an uncorrectable word, and `reqN_ready` in the
 slices' first reset cycle), so both levels were laid out again from
 synthesis with the committed flow: the slice as run P22 and the engine as
-run T54 (record `runs/t54_top_mended_rtl.rst`). The slices now gate
+run T54 (record `runs/t54_top_mended_rtl.rst`). The slices gate
 `req_ready` with their `rst_n`. The engine's placement and repair read
-the slices without timing views and so never see that path, and the
-engine's reset stage (`flow/eco_reset.tcl`) sizes the band's drivers of
-the four slice reset pins against the slices' views on the routed
-database. It also routes again the nets that the router left short of a
-load. Run T54t is that stage on T54's ECO database (record
-`runs/t54t_top_reset_stage.rst`).
+the slices without timing views, so the engine's reset stage
+(`flow/eco_reset.tcl`) sizes the band's drivers of the four slice reset
+pins against the slices' views on the routed database (run T54t, record
+`runs/t54t_top_reset_stage.rst`). The engine's threshold stage
+(`flow/eco_vt_top.tcl`) then changes only cell flavours, which share
+outline and pins, so no wire is routed again. It balances the H-tree taps,
+gives the band's clock delay cells SLVT as one group, closes setup and
+slew by faster flavours and the last setup miss by a slower capture clock
+(run T58, record `runs/t58_top_vt_stage.rst`).
 
-P22 and T54t are the recorded runs. P22 meets setup and hold at every
+P22 and T58 are the recorded runs. P22 meets setup and hold at every
 corner in sign-off (+22.3 ps at SS, +9.7 ps at FF) with a static drop of
 0.31%, and it is SIGNOFF OPEN on its 114 router markers, 5 LVS short
 groups at those markers, 2 DRC markers, 148 slew pins at SS and its
-port-register skew (53.3 ps against 50). T54t meets hold at every corner
-and setup at TT and FF, the slice reset paths pass at SS with 35 ps or
-more, and its static drop is 2.00% on VDD and 1.96% on VSS against 2.5%.
-It misses setup at SS by 258.9 ps on 396 endpoints in the band, from the
-sequencer's `op_table_q` to the master encoder's `code_q`. The
-placement spread that cone along the band strip, and the capture
-register's gated branch is clocked about 80 ps before the launch. T54t is
-also open on 620 slew pins at SS, its router markers and shorts, 432 DRC
-markers (397 of them V6 spacing) and the macro check's tool fault.
+port-register skew (53.3 ps against 50). T58 meets setup and hold at every
+corner and mode in sign-off and flat with P22, its H-tree taps arrive
+within 7.9 ps at SS and 2.5 ps at FF, and its static drop is 2.00% on VDD
+and 1.96% on VSS against 2.5%. Its skew across the hierarchy is 125.7 ps
+against 100, because the slices' SRAM clocks arrive about 100 ps ahead of
+their registers. T58 keeps T54t's wires and with them 218 router markers
+(82 shorts, most where the east level-1 master rises into the band beside
+`u_slice2`), the 45 LVS shorts at them and 432 DRC markers (397 of them
+V6 spacing). It is also open on 245 slew pins at SS, the band's 58.2%
+utilization and the macro check's tool fault.
 
 The committed flow also holds the band's clock-chain and placement changes
-of run T55d (record `runs/t55_top_band_grt.rst`), which were judged at the
-global route only: -170.2 ps after repair against T54's -225.0 ps. The
-recorded runs were built at commit 93d7cd1, before them, and a rebuild
-from this commit lays the engine out anew.
+of run T55d (record `runs/t55_top_band_grt.rst`). Run T56 laid the engine
+out with them and was no better routed than T54 (record of T58), so the
+recorded engine was built at commit 93d7cd1, before them, with the
+threshold stage of commit dfdf1fe, and a rebuild from this commit lays the
+engine out anew.
 
-Sign-off's LVS of the engine, which ran out of this machine's memory on
-earlier runs, ran to its end on T54t in 13 minutes and finds 45 shorts, at
-the router's shorts. Sign-off's
-macro check reads the band SRAMs in the slices' notches as overlaps,
-because the kit has no overlap layer to describe a notched partition;
-`scripts/check_floorplan.py` checks the macros against each slice's solid
-area instead. The deck's V6 spacing markers are same-net jogs between
-neighbouring M6 tracks, and M6 tracks wide enough to clear them overflowed
-the global route (T49). Every open item is in `signoff/pending`.
+Sign-off's LVS of the engine runs in about 8 GB and finds 45 shorts, at
+the router's shorts. Sign-off's macro check reads the band SRAMs in the
+slices' notches as overlaps, because the kit has no overlap layer to
+describe a notched partition; `scripts/check_floorplan.py` checks the
+macros against each slice's solid area instead. The deck's V6 spacing
+markers are same-net jogs between neighbouring M6 tracks, and M6 tracks
+wide enough to clear them overflowed the global route (T49). Every open
+item is in `signoff/pending`.
 
 The RTL changes after its freeze at commit 07d0ea3 are f237a6c and
 ade0e14, which register report and read paths for timing and keep every
@@ -72,15 +76,15 @@ them (records in `runs/`).
 |------------------------------------------|--------------------|---------------------|-----|
 | Sustained lookup rate, one engine        | 3.99 per ns or more | 4.0 per ns          | bench test=workload (signoff bench) |
 | Latency, request to result               | 14 cycles, fixed   | checked on every result | bench, every run |
-| Setup and hold, flat, SS and FF          | met                | flat: -258.9 ps setup at SS (band, op_table_q to code_q; -17.4 ns in all), +220.9 ps at FF; hold +13.8 ps at SS and +9.8 ps at FF; slice alone +22.3 ps setup, +9.7 ps hold | T54t with P22, P22 |
-| H-tree tap arrivals                      | within 10 ps       | 11.8 ps at SS and 10.0 ps at FF, flat, extracted (the east leaves later) | T54t with P22 |
-| Insertion delay                          | 595 ps or less     | 515.3 ps at SS, flat | T54t with P22 |
-| Skew across the hierarchy                | 100 ps or less     | 158.1 ps at SS, 76.8 ps at FF, flat, SRAMs included (a slice's level-2 SRAM against the register decoder's injection registers) | T54t with P22 |
-| Hold buffers                             | under 8% of cell area | slice 4.42%, engine 3.82% | P22, T54t |
-| SLVT cells                               | 25% or less        | 0% at both levels   | P22, T54t |
-| Static IR drop per rail                  | 3% (0.5% slice, 2.5% top) | slice 0.31%; engine 2.00% VDD, 1.96% VSS | P22, T54t |
+| Setup and hold, flat, SS and FF          | met                | setup +3.7 ps at SS and +211.2 ps at FF; hold +13.4 ps at SS and +9.6 ps at FF; sign-off setup 0.0 ps at SS, hold +9.6 ps at FF; slice alone +22.3 ps setup, +9.7 ps hold | T58 with P22, P22 |
+| H-tree tap arrivals                      | within 10 ps       | 7.9 ps at SS and 2.5 ps at FF, flat, extracted | T58 with P22 |
+| Insertion delay                          | 595 ps or less     | 488.5 ps at SS, flat | T58 with P22 |
+| Skew across the hierarchy                | 100 ps or less     | 125.7 ps at SS, 69.3 ps at FF, flat, SRAMs included (a slice's level-2 SRAM against the register decoder's injection registers) | T58 with P22 |
+| Hold buffers                             | under 8% of cell area | slice 4.42%, engine 3.82% | P22, T58 |
+| SLVT cells                               | 25% or less        | slice 0%, engine 3.45% (843 of 24,436) | P22, T58 |
+| Static IR drop per rail                  | 3% (0.5% slice, 2.5% top) | slice 0.31%; engine 2.00% VDD, 1.96% VSS | P22, T58 |
 | Slice utilization                        | 52%                | 51.0% (routed)      | P22 |
-| Band utilization                         | 55%                | 58.2% routed with the ECO stage's hold buffers, above the floorplan check's 3 points | T54t |
+| Band utilization                         | 55%                | 58.2% routed with the ECO stage's hold buffers, above the floorplan check's 3 points | T58 |
 
 ## Using the repository
 
@@ -105,7 +109,7 @@ Other targets:
 | `make stitch LEVEL=nhe_slice`             | scan chains stitched by location |
 | `make scan-flush LEVEL=nhe_slice`         | own scan shift simulation through every chain, and a functional-mode run showing that no register takes a scan input while `scan_en` is low, each with its self-test |
 | `make cts grt route eco vt final gds views LEVEL=nhe_slice` | clock tree, routing, repair on the routed database, LVT swaps on the last setup misses, fill, GDS and per-corner views of the slice |
-| `make cts grt route eco reset final gds views LEVEL=nhe_top` | the same for the engine, whose reset stage sizes the drivers of the slice reset pins against the slices' views |
+| `make cts grt route eco reset vt final gds views LEVEL=nhe_top` | the same for the engine, whose reset stage sizes the drivers of the slice reset pins against the slices' views and whose threshold stage balances the H-tree taps and closes setup by flavour swaps |
 | `make signoff`                            | every level rebuilt to GDS, `signoff run --record` at each, and the own checks |
 | `make handoff`                            | hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode) |
 | `make flat-estimate`                      | flat timing of both placed levels, marked as an estimate |

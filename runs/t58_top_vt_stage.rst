@@ -140,8 +140,9 @@ and the threshold stage was run on T54t instead.
 
 The routing is T54t's, so its 218 router markers, the 45 LVS shorts at
 them and the 432 deck markers stand. The markers crowd where
-``u_master_tables.g_l1[2]`` rises 6 um into the band strip beside
-``u_slice2`` and where the trunk's M6 run passes over it, and they came
+``u_master_tables.g_l1[2]`` rises 10.3 um into the 17 um band strip
+beside ``u_slice2``, leaving 7 um of rows above it, and where the trunk's
+M6 run passes over it, and they came
 back in T56's fresh route, so a new route alone is not expected to clear
 them. The band stays at 58.2% utilization. The skew target of 100 ps is
 not met, because the slices' SRAM clocks arrive about 100 ps before their

@@ -145,7 +145,7 @@ foreach net [$block getNets] {
 utl::info FLW 53 "eco: $touched nets changed by the repair, wires of $removed nets removed"
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -output_drc $report_dir/6_3_eco_drc.rpt -verbose 1
+detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -output_drc $report_dir/6_3_eco_drc.rpt -verbose 1
 global_connect
 
 write_db $::env(BUILD_DIR)/6_3_eco.odb

@@ -147,6 +147,12 @@ export FILL_CELLS         := $(foreach flavour,R L,FILLERxp5_ASAP7_75t_$(flavour
 # Markers that are left after this many rounds are left to the ECO stage.
 export DETAIL_ROUTE_ITERATIONS := 24
 
+# The ECO stage's route is the last one, so it runs the router's whole
+# schedule of 64 rounds. Stopped at round 24, it left 112 markers in run
+# P22, most of them at SRAM pin edges, before the rounds that weigh markers
+# most had run.
+export ECO_ROUTE_ITERATIONS    := 64
+
 # ---------------------------------------------------------------------------
 # Threshold-voltage swaps on the routed database
 # ---------------------------------------------------------------------------

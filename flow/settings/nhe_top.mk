@@ -45,10 +45,12 @@ FLOORPLAN_INPUTS          := $(SLICE_BUILD)/outline.json $(EXTRA_LEFS)
 
 # Band utilization counts cells, taps and macros over the strip and the
 # pockets less the keep-out. The strip is sized from the netlist's cell
-# area times the growth that placement gave the top in run T2 (scan flops,
-# port and repair buffers), both as LEF outlines.
+# area times the growth that the routed band showed in run T58 (scan
+# flops, port, repair and hold buffers, taps), both as LEF outlines. At
+# the placed growth of run T2, 1.25, the routed band came out at 58.2%,
+# and the east level-1 masters left 7 um of rows above them.
 export TARGET_UTIL_PCT    := 55
-export CELL_GROWTH        := 1.25
+export CELL_GROWTH        := 1.40
 export SLICE_GAP_UM       := 5.4
 export PORT_STRIP_UM      := 3.0
 export KEEPOUT_UM         := 25.0
@@ -178,16 +180,16 @@ export GRT_REPAIR_HOLD    := 0
 
 export FILL_CELLS         := $(foreach flavour,R L SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour) \
                              $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(flavour)))
-# The global route still leaves 5,291 overflow (run T14), most of it over
-# the east master pair and beside the keep-out. Two rounds left T12's
-# route with 26,853 markers, so the router gets ten.
-export DETAIL_ROUTE_ITERATIONS := 10
+# The router runs its whole schedule of 64 rounds. Stopped at round 10,
+# it left 180 markers in run T54, before the rounds that weigh markers
+# most had run. Those rounds work only where markers remain.
+export DETAIL_ROUTE_ITERATIONS := 64
 
 # Hold is repaired on the routed wires and only the changed nets are
 # routed again, on the kept wires of the rest. The slice's ECO, which
 # routes the whole level afresh, did not end on the engine (run T34).
 export ECO_SCRIPT           := flow/eco_top.tcl
-export ECO_ROUTE_ITERATIONS := 6
+export ECO_ROUTE_ITERATIONS := 64
 
 # The stage's router takes about 3.4 GB a thread in its last round and
 # peaked at 16.9 GB on three threads (run T48d), so it keeps to three.

@@ -43,12 +43,16 @@ their registers. T58 keeps T54t's wires and with them 218 router markers
 V6 spacing). It is also open on 245 slew pins at SS, the band's 58.2%
 utilization and the macro check's tool fault.
 
-The committed flow also holds the band's clock-chain and placement changes
-of run T55d (record `runs/t55_top_band_grt.rst`). Run T56 laid the engine
-out with them and was no better routed than T54 (record of T58), so the
-recorded engine was built at commit 93d7cd1, before them, with the
-threshold stage of commit dfdf1fe, and a rebuild from this commit lays the
-engine out anew.
+The recorded slice was built at commit 7755d5e and the recorded engine at
+commit 93d7cd1 with the threshold stage of commit dfdf1fe. The committed
+flow differs from both. It holds the band's clock-chain and placement
+changes of run T55d (record `runs/t55_top_band_grt.rst`), a band strip one
+2.16 um row taller, sized from the routed band's growth, and routers that
+run their whole schedule of 64 rounds at both levels. A rebuild from this
+commit therefore lays both levels out anew. Runs P23 and T59 are that
+rebuild (records `runs/p23_slice_full_schedule.rst` and
+`runs/t59_top_taller_strip.rst`). Neither has reached sign-off, so their
+figures are not in the table below.
 
 Sign-off's LVS of the engine runs in about 8 GB and finds 45 shorts, at
 the router's shorts. Sign-off's macro check reads the band SRAMs in the

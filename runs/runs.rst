@@ -164,8 +164,8 @@ typical-only, are estimates.
          T54t and sign-off
    P22R  slice, markers routed    0ac4240+  -         -          -          -         154     -
          again (stopped)
-   P23   slice, from synthesis    fa2c2a3   -1.0      -          +15.0      50        24      840 cells
-         (ECO route running)
+   P23   slice, from synthesis    fa2c2a3   +22.7     -          -9.7       50        23      840 cells
+         and sign-off
    T59   top, from synthesis      fa2c2a3   -137.5    -          -23.6      74        15      52.6% band
          (route running)
    ====  =======================  ========  ========  =========  =========  ========  ======  =================
@@ -339,11 +339,10 @@ markers and gives the markers after 12 of its 24 rounds, when it was
 stopped; its record is :doc:`p22r_slice_route_repair`.
 P23 and T59 lay both levels out again from synthesis at commit fa2c2a3,
 whose routers run their whole schedule and whose band strip is one row
-taller. P23 gives its ECO stage's slack estimate after repair (hold at
-FF), its global route's overflow, the ECO route's markers after round 56
-and the cells that the ECO stage added; its record is
-:doc:`p23_slice_full_schedule`. T59 gives its global route's slack after
+taller. P23 gives sign-off's slack (hold at FF), its global route's
+overflow, sign-off's router markers and the cells that the ECO stage
+added; its record is :doc:`p23_slice_full_schedule`. T59 gives its global route's slack after
 repair (hold before repair), overflow after repair, the detailed route's
-markers after round 53 and the placed band's utilization; its record is
-:doc:`t59_top_taller_strip`. Both were still running when the table was
-written.
+markers after round 53 and the placed band's utilization, and was still
+running when the table was written; its record is
+:doc:`t59_top_taller_strip`.

@@ -51,8 +51,12 @@ changes of run T55d (record `runs/t55_top_band_grt.rst`), a band strip one
 run their whole schedule of 64 rounds at both levels. A rebuild from this
 commit therefore lays both levels out anew. Runs P23 and T59 are that
 rebuild (records `runs/p23_slice_full_schedule.rst` and
-`runs/t59_top_taller_strip.rst`). Neither has reached sign-off, so their
-figures are not in the table below.
+`runs/t59_top_taller_strip.rst`). In sign-off P23 has 23 router markers
+and 2 LVS short groups, against P22's 114 and 5, but misses hold at FF by
+9.7 ps on 55 SRAM write-data inputs and has 63.2 ps of port-register
+skew, so P22 stays the slice's record. T59 had 15 router markers after
+round 53 of its detailed route (T54: 180 after round 10) and has not
+reached sign-off. Their figures are not in the table below.
 
 Sign-off's LVS of the engine runs in about 8 GB and finds 45 shorts, at
 the router's shorts. Sign-off's macro check reads the band SRAMs in the
